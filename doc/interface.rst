@@ -1,0 +1,255 @@
+Rumilly-EQ interface specification
+==================================
+
+This is what the block's neighbours and software see. The design itself is
+described in the design plan (doc/plan.rst). Every time below is in cycles of
+the clock named, and every rule is one the testbench checks.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - clk_core
+     - in
+     -
+     - core clock, 137.5 MHz
+   * - rst_core_n
+     - in
+     - async
+     - core reset, active low
+   * - smp_valid
+     - in
+     - clk_core
+     - a T/2 sample is present
+   * - smp_sym
+     - in
+     - clk_core
+     - the sample is the first of its symbol's pair
+   * - smp_i[9:0], smp_q[9:0]
+     - in
+     - clk_core
+     - signed sample, 128 per part for a unit reference point
+   * - smp_known
+     - in
+     - clk_core
+     - the symbol is known (header or pilot); read with smp_sym
+   * - smp_ref[1:0]
+     - in
+     - clk_core
+     - the known point: bit 0 set makes I negative, bit 1 makes Q negative
+   * - sym_valid
+     - out
+     - clk_core
+     - an equalized symbol is present, at most every second cycle
+   * - sym_i[11:0], sym_q[11:0]
+     - out
+     - clk_core
+     - signed symbol, 512 per part for a unit point under unit taps
+   * - pclk
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to clk_core
+   * - presetn
+     - in
+     - async
+     - APB reset, active low
+   * - paddr[11:0], psel, penable, pwrite, pwdata[31:0], pstrb[3:0], pprot[2:0]
+     - in
+     - pclk
+     - APB4 requester signals
+   * - prdata[31:0], pready, pslverr
+     - out
+     - pclk
+     - APB4 completer signals, all from flops
+   * - scan_en, scan_mode
+     - in
+     - both
+     - scan shift enable and scan mode, low in functional use
+   * - scan_in[7:0]
+     - in
+     - both
+     - scan chain inputs
+   * - scan_out[7:0]
+     - out
+     - both
+     - scan chain outputs, low until the chains are stitched
+
+The sample bus is registered at the pins and every output comes from a flop.
+pprot is not used, because the block treats every access alike.
+
+Sample and symbol streams
+-------------------------
+
+The sample stream has no back-pressure. smp_valid may drop for any number of
+cycles, and the stream resumes where it stopped. smp_sym marks the first
+sample of each symbol's pair and must alternate on valid samples.
+smp_known and smp_ref are read only on samples with smp_sym high.
+
+A symbol leaves on sym_valid for each symbol whose completing sample has
+arrived (see the design plan's FIR section). With an unbroken stream this is
+one symbol every two cycles, 68.75 Msym/s at 137.5 MHz. The latency from the
+completing sample at the input pins to the symbol at the output pins is 8
+cycles, within the limit of 10.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Fields not listed read zero
+and ignore writes. pstrb selects the bytes written. The configuration
+registers live on pclk and answer in one cycle with no wait state. The status
+registers, counters and taps are core-backed: they are fetched from clk_core
+on a handshake, so they answer after a few wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - CTRL
+     - read/write
+     - [0] ENABLE, adaptation on
+     - 0
+   * - 0x004
+     - STEP
+     - read/write
+     - [3:0] step shift of the tap loop
+     - 2
+   * - 0x008
+     - EPOCH_LEN
+     - read/write
+     - [10:0] windows an epoch, 1 to 1024
+     - 8
+   * - 0x00C
+     - LAMBDA
+     - read/write
+     - [15:0] λ in units of 2^-16
+     - 655 (0.01)
+   * - 0x010
+     - STATUS
+     - read, core-backed
+     - [0] HALTED, [1] SOLVER_BUSY, [2] WINDOW_PENDING, [8] OVERFLOW
+       (reserved, reads 0 in this revision)
+     - 0x1
+   * - 0x014
+     - WINDOWS_ARRIVED
+     - read, core-backed
+     - [15:0] windows that found adaptation enabled
+     - 0
+   * - 0x018
+     - WINDOWS_ACCEPTED
+     - read, core-backed
+     - [15:0] windows captured
+     - 0
+   * - 0x01C
+     - WINDOWS_DROPPED
+     - read, core-backed
+     - [15:0] windows that found both capture buffers full
+     - 0
+   * - 0x020
+     - EPOCHS_EXTENDED
+     - read, core-backed
+     - [15:0] windows accumulated past EPOCH_LEN while the solver was busy
+     - 0
+   * - 0x024
+     - TAP_UPDATES
+     - read, core-backed
+     - [15:0] tap sets swapped into the FIR
+     - 0
+   * - 0x028
+     - INFO
+     - read
+     - [7:0] NUM_TAPS
+     - NUM_TAPS
+   * - 0x100 + 4i
+     - TAP[i]
+     - read, core-backed
+     - [15:0] tap i real part, [31:16] imaginary part, i = 0 to NUM_TAPS-1
+     - unit impulse at i = NUM_TAPS/2
+
+The counters are cleared by the core reset and wrap at 16 bits. A write to
+EPOCH_LEN stores the value clamped to 1 to 1024. STATUS.HALTED is high when
+ENABLE is low, as seen by the core, and no capture, transform, solve or tap
+update is in progress. From the read that returns HALTED high until ENABLE is
+set again, the taps do not change.
+
+An access ends with PSLVERR high, and changes nothing, when paddr[1:0] is not
+zero, when the address is not in the map, when a read-only register is
+written, or when a core-backed register is read while the core is in reset.
+
+APB transfers
+-------------
+
+A transfer starts whenever psel is high and no transfer is in progress,
+whether or not the setup phase was seen. pready is low while the APB side is
+in reset, so a requester released before the block simply waits. pready and
+pslverr come from flops, and no APB input reaches an APB output through
+logic alone.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - APB side
+   * - rst_core_n alone
+     - taps return to the unit impulse, windows, epochs and the accumulators
+       are discarded, counters clear, sym_valid is low and the sample bus is
+       ignored; when the reset ends the core pulls the programmed
+       configuration again
+     - registers keep their values; core-backed reads end with PSLVERR
+       until the core's reset has ended
+   * - presetn alone
+     - takes the defaults as if written, which restarts the open epoch and
+       clears ENABLE
+     - registers return to their defaults and pready is low
+   * - both
+     - as rst_core_n alone
+     - as presetn alone
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a register write while the core pulls a copy
+     - the write sets the due flag again, so the core pulls once more and
+       holds the new value within a few pclk cycles
+   * - tap readback across a swap
+     - each read returns one tap of either the old or the new set; reading
+       the whole set needs HALTED high, or TAP_UPDATES equal before and after
+   * - ENABLE cleared mid-epoch
+     - the open epoch, the filling and captured windows and a solve in
+       progress are discarded; a tap update that has started completes
+   * - ENABLE set
+     - a fresh epoch starts with the next window
+   * - EPOCH_LEN written mid-epoch
+     - the window in its pass completes, then a new epoch starts
+   * - a window arrives with both capture buffers full
+     - it is dropped and counted, and no window opens until the next known run
+   * - an epoch closes while the solver is busy
+     - the open epoch keeps accumulating, each further window counts in
+       EPOCHS_EXTENDED, and it closes after the first window that finds the
+       solver idle
+   * - a core-backed read waiting when rst_core_n falls
+     - it ends with PSLVERR, or with the value held before the reset; never
+       with a mixed value
+   * - an access in the first pclk cycle after rst_core_n rises
+     - it ends with PSLVERR or with the correct value, and never hangs
+   * - an access in the first pclk cycle after presetn rises
+     - it completes normally

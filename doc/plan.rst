@@ -1,0 +1,508 @@
+Rumilly-EQ design plan
+======================
+
+Rumilly-EQ is the adaptive equalizer of one carrier channel in a DVB-S2X
+gateway demodulator. It takes T/2 samples from the matched filter, learns the
+transponder's group delay and amplitude ripple from the known symbols of
+headers and pilot blocks, and hands equalized symbols to carrier recovery. It
+is one flat block in IHP SG13G2 clocked at 137.5 MHz, with about 32,000
+standard cells and twelve SRAM macros. This document is the specification.
+What is seen at the ports and registers is in the interface specification
+(doc/interface.rst).
+
+Data flow
+---------
+
+The FIR path runs every cycle. Samples enter a delay line, ``NUM_TAPS``
+complex taps at T/2 spacing are applied by ``NUM_TAPS/2`` complex
+multipliers, and one symbol leaves every second cycle. Everything else runs
+at window and epoch rate and only ever changes the taps.
+
+A window is 256 consecutive valid samples. Capture writes them into one of
+two capture buffers and sums the phase of the known symbols. The shared
+butterfly transforms the received window and then the rotated reference
+window, and forms the cross-spectrum and reference power of every bin, which
+the accumulator adds into the bank of the open epoch. When an epoch closes,
+the solver reads the closed bank, forms the regularized inverse of the
+channel bin by bin on its own multiplier and reciprocal unit, and runs one
+inverse FFT on the butterfly. The tap loop moves each tap toward the new
+solution and the FIR swaps the new set in between two symbols.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+     - Memories
+   * - eq_fir
+     - delay line, active and shadow taps, complex multipliers, adder tree,
+       rounding to 12 bits
+     - none
+   * - eq_tap_loop
+     - tap state, step update, shadow load, swap request
+     - none
+   * - eq_capture
+     - window open and fill, phase sum and CORDIC, feeds FFT stage 0
+     - u_cap_ram0, u_cap_ram1
+   * - eq_butterfly
+     - pipelined complex multiply and add/subtract, shared by the transforms
+       and the cross-spectrum
+     - none
+   * - eq_fft
+     - stage and address sequencing, bank mapping, twiddle table,
+       cross-spectrum pass
+     - u_fft_rx_ram0/1, u_fft_ref_ram0/1
+   * - eq_accum
+     - per-bin read-modify-write, bank select
+     - u_acc_x_ram0/1, u_acc_p_ram0/1
+   * - eq_solver
+     - per-bin response and inverse, inverse FFT sequencing, tap window
+     - u_sol_h_ram, u_sol_g_ram
+   * - eq_sched
+     - butterfly arbitration, epoch counting, enable and restart handling,
+       status counters
+     - none
+   * - eq_apb_regs
+     - APB4 slave, register file, crossings to clk_core, readback
+     - none
+
+The wrappers are eq_sram_2p_256x32, eq_sram_1p_256x64, eq_sram_1p_256x32,
+eq_sram_1p_256x48, eq_clock_gate (sg13g2_slgcp_1), eq_sync (two flops) and
+eq_reset_sync. The top is rumilly_eq. All twelve SRAM wrappers are
+instantiated in the top under the names above, and each unit reaches its
+memories through ports.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit value
+   * - received sample y (smp_i, smp_q)
+     - signed 10 bit
+     - a unit reference point is received as 128 + 128j (see below)
+   * - reference point x
+     - smp_ref[0] gives the sign of I, smp_ref[1] of Q (0 is +1, 1 is -1)
+     - x = (±1) + j(±1)
+   * - tap
+     - signed 16 bit I and Q
+     - 1.0 = 8192 (2^13)
+   * - output symbol (sym_i, sym_q)
+     - signed 12 bit
+     - 4 times the input sample under a unit tap
+   * - FFT working word
+     - signed 16 bit I and Q
+     - see Transform
+   * - butterfly data
+     - signed 24 bit I and Q
+     - forward data is sign-extended from 16 bit
+   * - twiddle
+     - signed 16 bit I and Q
+     - 1.0 = 16384 (2^14)
+   * - cross-spectrum C, reference power P
+     - signed 32 bit I and Q, unsigned 32 bit
+     - product >>> 6, see Accumulator
+   * - inverse G* in sol_g
+     - signed 24 bit I and Q
+     - 1.0 = 2^18, each part clamped to ±2^22
+   * - regularization λ
+     - unsigned 16 bit
+     - 1.0 = 2^16
+
+The received amplitude that corresponds to a unit reference point is fixed
+by the solver's scaling. A transponder with unit gain, a matched filter whose
+raised-cosine pulse peaks at 128 per part, and a reference point of 1 + j
+give a received sample of 128 + 128j at the symbol instant. With that input
+the solver finds H(k) = 1 in band, so a flat transponder gives taps of a unit
+impulse scaled by 1/(1 + λ).
+
+FIR
+---
+
+The taps are indexed 0 to ``NUM_TAPS - 1``, tap 0 applied to the newest
+sample. The centre index is ``c = NUM_TAPS/2`` for every allowed tap count
+(6, 7, 8, 9 and 10 for 12, 14, 16, 18 and 20 taps). Tap c holds lag 0: it
+multiplies the smp_sym sample of the symbol being formed, and the reset taps
+are a unit impulse there (tap c = 8192 + 0j, all others zero). The solver
+keeps lags ``-c`` to ``c - 1`` in the same order, so tap i holds lag i - c.
+
+A symbol is formed when the sample c places after a smp_sym sample arrives.
+That is the smp_sym sample itself when c is even and the second sample of the
+pair when c is odd. The symbol is
+
+    z = Σ_{i=0}^{NUM_TAPS-1} tap[i] · y[n - i]
+
+over complex values, exact, where y[n] is the completing sample. The output
+is ``sym = sat12((z + 2^10) >>> 11)`` for each part, where ``>>>`` is an
+arithmetic shift and sat12 clamps to -2048 and 2047. The delay line holds
+valid samples only and is cleared by the core reset, so the first symbols
+after a reset see zeros in the older places.
+
+Multiplier m (0 to ``NUM_TAPS/2 - 1``) forms tap 2m + 1 with the sample
+before the completing one and tap 2m with the completing one, so each
+multiplier serves two taps over two cycles. Gaps in smp_valid are allowed:
+partial sums wait for the completing sample.
+
+Latency is counted from the clock edge at which the completing sample is
+present on the input pins to the edge at which the symbol is present on the
+output pins. The budget is 8 cycles against the specification's limit of 10:
+input flop, two product stages, three for the sum over the two cycles and the
+adder tree, rounding and saturation, output flop.
+
+The FIR keeps shadow taps, loaded one tap a cycle by the tap loop. On a swap
+request the active taps are replaced by the shadow set at the first symbol
+boundary, so every symbol is formed from one set only.
+
+Capture
+-------
+
+A window opens on a known run's first symbol: a sample with smp_sym and
+smp_known high whose previous smp_sym sample had smp_known low (or was the
+first since reset or since adaptation was enabled). If adaptation is enabled,
+no window is filling and a capture buffer is free, the window opens and
+counts as accepted. If both buffers are full, the window counts as dropped
+and no window opens until the next run starts. Every window that finds
+adaptation enabled and no window filling counts as arrived, so arrived equals
+accepted plus dropped.
+
+The window holds that sample and the next 255 valid samples. Each word holds
+the received sample and the reference point, which is x where smp_sym and
+smp_known are both high and zero elsewhere. The capture word is
+``{9'b0, known, ref[1:0], y_q[9:0], y_i[9:0]}``.
+
+While the window fills, capture sums r = Σ y · x* over it. With x = xr + j xi
+this is r_i = Σ (y_i·xr + y_q·xi) and r_q = Σ (y_q·xr − y_i·xi), additions
+only, in 20-bit registers. When the window is full, a CORDIC of 16 steps
+turns r into a unit phasor u of magnitude 8192 (bit-exact recipe):
+
+1. x0 = r_i, y0 = r_q in 22-bit signed registers. If r_i < 0, negate both and
+   start the phasor at (ux, uy) = (−4975, 0), else at (4975, 0).
+2. For i = 0 to 15: d = +1 if y ≥ 0, else −1. Then x ← x + d·(y >>> i),
+   y ← y − d·(x >>> i), ux ← ux − d·(uy >>> i), uy ← uy + d·(ux >>> i), all
+   four from the values before the step. The phasor registers are 16-bit
+   signed.
+
+FFT stage 0 reads two capture words a cycle (ports A and B). For the
+received transform a word gives (y_i << 5, y_q << 5). For the reference
+transform it gives x·u = (xr·ux − xi·uy, xr·uy + xi·ux), again additions
+only, or zero where the word holds no reference point.
+
+Transform
+---------
+
+The 256-point FFT is radix-2 decimation in time with bit-reversed input and
+natural-order output. Stage s (0 to 7) pairs positions p and p + 2^s with
+bit s of p clear. Its twiddle is W = e^{−2πi·t/256} with
+t = (p mod 2^s)·2^(7−s), read from a table of 128 entries,
+w_re = round(16384·cos(2πt/256)) and w_im = round(−16384·sin(2πt/256)).
+Each butterfly computes, exactly,
+
+    v = b · W
+    a' = (a·2^14 + v + 2^14) >>> 15
+    b' = (a·2^14 − v + 2^14) >>> 15
+
+so every stage halves and the transform is DFT/256. Inputs bounded by
+23,170 in magnitude can never overflow 16 bits.
+
+Stage 0 reads capture samples n and n + 128, which sit at positions
+2·bitrev7(n) and 2·bitrev7(n) + 1 (bitrev7 reverses seven bits), so its W is
+1 and it writes the working banks directly. The working banks of one transform
+are a pair of two-port 256x32 SRAMs. Position p lives in bank parity(p) (the
+XOR of its eight bits) at address p, so the two positions of any butterfly
+always lie in different banks. Each bank is read on port A and written on
+port B. A stage issues one butterfly a cycle and waits for the pipeline to
+drain before the next stage starts, about 1,100 cycles a transform.
+
+The received window is transformed in fft_rx0/1 and the reference window in
+fft_ref0/1. Then the cross-spectrum pass reads bin k (position k) of both and
+issues two butterfly cycles: the product Y·X* (b = Y, W = conj(X)) and then
+|X|² (b = X, W = conj(X)). Both products go to the accumulator as
+``product >>> 6``, truncated to 32 bits. One window takes about 2,750
+butterfly cycles.
+
+Accumulator
+-----------
+
+There are two banks, each of one acc_x (cross-spectrum, 32-bit I and Q) and
+one acc_p (reference power, 32 bits) single-port SRAM, addressed by bin. The
+open epoch accumulates in one bank while the solver reads the other. A bank
+reads bin k in one cycle and writes the sum three cycles later, so reads fall
+in even and writes in odd cycles of its own rhythm, and a single-port bank
+does one read-modify-write every two cycles. No bin repeats within a window,
+so there is no read-after-write hazard. The first window of an epoch writes
+its products instead of adding, so nothing depends on the contents before
+reset. In this revision the sums wrap in 32 bits.
+
+Solver
+------
+
+The solver starts when an epoch closes and reads the closed bank bin by bin.
+For bin k it forms
+
+    H = C · w(k) / P,   G* = H / (|H|² + λ)
+
+where w(k) = 2/R(k) and R(k) is the raised-cosine response of the 0.05
+roll-off sampled at T/2. Because the even T/2 samples of the pulse are
+1, 0, 0 and so on, R(k) + R(k + 128) = 2, so R(k) = 2 in band (bins 0 to 60
+and 196 to 255). It falls over bins 61 to 67 and 189 to 195 as
+R(k) = 1 + cos(π(f − 0.475)/0.05) with f = k/128 in units of the symbol rate
+(f = (256 − k)/128 for the upper bins), and is 0 beyond. The solver divides
+only where R(k) ≥ 1, bins 0 to 64 and 192 to 255, with w(k) taken from a
+table of 2/R(k) in unsigned 2.14 format. In every other bin, and in any bin
+with P = 0, it sets G* = 1/(1 + λ), so a flat transponder gives a unit
+impulse.
+
+G* is the conjugate of G, so one forward FFT gives the inverse transform:
+the taps are e = conj(FFT(G*)/256). The solver writes G*(k) at position
+bitrev8(k) of sol_g, clamped to ±2^22 per part, then runs the eight stages
+of the transform out of place between sol_g and sol_h (stage 0 reads sol_g
+and writes sol_h, and so on, so the result lands in sol_g in natural order),
+one butterfly every two cycles because both memories are single-port. It then
+reads positions (i − c) mod 256 for i = 0 to ``NUM_TAPS - 1`` and sends the
+targets ``target_i = sat16((e_re + 16) >>> 5)`` and
+``target_q = sat16((16 − e_im) >>> 5)`` to the tap loop, one a cycle.
+
+The per-bin arithmetic is specified by its precision: each part of G* is
+within 2^-14 of the exactly computed value, or within 2^-14 of it relative to
+|G*|, whichever is larger, before clamping. The per-bin pass uses two
+reciprocals a bin and takes about 11,000 cycles, and the inverse FFT about
+2,150.
+
+Tap loop
+--------
+
+For each tap in order, the tap loop computes
+``tap_new = tap + ((target − tap) >>> STEP)`` with a 17-bit difference and an
+arithmetic shift, stores it, and loads it into the FIR's shadow taps in the
+same cycle. After the last tap it requests a swap and waits for the FIR to
+make it. An update that has started always completes, so the taps never hold a
+partial set.
+
+Schedule and rates
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - one 256-point FFT on the butterfly
+     - about 1,100
+   * - one window on the butterfly (FFT rx, FFT ref, cross-spectrum)
+     - about 2,750
+   * - solver per-bin pass
+     - about 11,000
+   * - inverse FFT on the butterfly, one butterfly every 2 cycles
+     - about 2,150
+
+The butterfly is held by one user for a whole job (one window, or one
+inverse FFT). When it is released and both the transform and the solver
+wait, the solver is served first, so a solve is never delayed by more than
+one window. Capture fills a window in 256 cycles, far faster than it is
+transformed, so a window that finds both buffers full is dropped and counted.
+
+An epoch closes when its window count reaches EPOCH_LEN at the end of a
+window's cross-spectrum pass. If the solver is idle, the banks swap and the
+solver starts on the closed bank. Otherwise the open epoch keeps
+accumulating, each further window is counted as an extension, and the epoch
+closes at the end of the first window pass that finds the solver idle. STEP
+and λ are taken when an epoch's first window starts its pass, and they go
+with that epoch to the solver and the tap loop.
+
+Clearing ENABLE acts at once (the architecture says at the next window
+boundary, and this is the earliest one). The filling window is abandoned,
+both capture buffers are freed, a transform in progress stops after its
+pipeline drains, the open epoch is discarded, and a solve in progress is
+cancelled. A tap update that has started completes, and one that has not
+started never does. STATUS.HALTED then rises, and from that point the taps
+do not change until ENABLE is set again. Setting ENABLE starts a fresh epoch.
+A write to EPOCH_LEN, and a fresh copy after an APB reset, restart the open
+epoch: the window in its pass completes, and the next window to start its
+pass is the first of a new epoch.
+
+Clocks, resets and crossings
+----------------------------
+
+clk_core runs at 137.5 MHz and pclk at 50 MHz, asynchronous to each other.
+There is no divided or generated clock. The symbol bus is on clk_core with
+sym_valid high at most every second cycle. Clock gates are eq_clock_gate
+instances whose test enable is scan_en.
+
+rst_core_n and presetn are asserted asynchronously and released through
+eq_reset_sync in their own domain. The core's internal reset is held for 16
+clk_core cycles after release (116 ns) and the APB side's for 4 pclk cycles
+(80 ns), so each lasts at least four pclk periods and the other side always
+sees it before held data can be reloaded. In scan_mode both synchronizers
+pass their reset pin straight through.
+
+Every crossing is a four-phase request and acknowledge through eq_sync, with
+the data in a held register on the sending side, captured on the
+synchronized handshake edge. Held data registers have no reset, so a reset on
+the sending side during a capture leaves the held value stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Request side
+     - Held data
+   * - configuration copy
+     - the core pulls, from clk_core
+     - pclk side: ENABLE, STEP, EPOCH_LEN, λ and the restart flag
+   * - readback
+     - the APB side asks, from pclk
+     - pclk side holds the address; core side holds the 32-bit value
+   * - configuration due flag
+     - level, pclk to clk_core
+     - none (one bit)
+   * - core reset state
+     - level, clk_core to pclk
+     - none (one bit)
+
+The core pulls a copy when its reset ends and whenever the synchronized due
+flag is high. The due flag is set by presetn and by every register write, and
+cleared when the pclk side loads the held copy. The restart flag in the copy
+is set by a write to EPOCH_LEN and by presetn. The state of the core's
+internal reset is synchronized into pclk, so an APB access to a core-backed
+register while the core is in reset, or one waiting when the reset starts,
+completes at once with PSLVERR.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - scan_mode
+     - clk_core
+     - pclk
+   * - func
+     - 0
+     - 0
+     - 7.27 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+
+Scan is full scan in eight chains. Chains 0 to 6 hold clk_core registers and
+chain 7 the pclk registers, so no lockup latch is needed. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL, with
+scan_out tied low until the chains are stitched.
+
+Unit interfaces
+---------------
+
+Every core unit has ``clk`` (clk_core) and ``rst_n`` (the core's internal
+reset). Pulses are one cycle wide. Buses carry I and Q in separate ports.
+
+eq_fir (parameter NUM_TAPS)
+  in_valid, in_sym, in_i[9:0], in_q[9:0] (the registered sample bus);
+  load_valid, load_index[4:0], load_i[15:0], load_q[15:0] (shadow tap
+  load); swap_request (pulse); out swap_done (pulse); out sym_valid,
+  sym_i[11:0], sym_q[11:0] (registered, to the pins).
+
+eq_tap_loop (parameter NUM_TAPS)
+  target_valid, target_index[4:0], target_i[15:0], target_q[15:0]
+  (consecutive cycles, index 0 first); step[3:0] (stable during an update);
+  out load_valid, load_index, load_i, load_q; out swap_request; swap_done;
+  out busy (first target to swap_done); out update_done (pulse);
+  read_index[4:0], out read_i[15:0], read_q[15:0] (the stored taps, zero
+  beyond NUM_TAPS - 1).
+
+eq_capture
+  in_valid, in_sym, in_i[9:0], in_q[9:0], in_known, in_ref[1:0] (registered
+  sample bus); enable; flush (level, abandons the filling window and frees
+  both buffers); out window_arrived, window_accepted, window_dropped
+  (pulses); out ready[1:0] (buffer holds a window and its phasor);
+  release[1:0] (pulse); read_valid, read_buffer, read_reference,
+  read_address_a[7:0], read_address_b[7:0]; out read_data_valid,
+  read_a_re[15:0], read_a_im[15:0], read_b_re[15:0], read_b_im[15:0]
+  (two cycles after read_valid); out busy (filling or CORDIC running);
+  ports to both capture SRAMs.
+
+eq_butterfly
+  in_valid, in_product, in_tag[15:0], a_re[23:0], a_im[23:0], b_re[23:0],
+  b_im[23:0], w_re[15:0], w_im[15:0]; out out_valid, out_tag[15:0],
+  sum_re[23:0], sum_im[23:0], diff_re[23:0], diff_im[23:0],
+  product_re[40:0], product_im[40:0]. Latency 3 cycles: two multiplier
+  stages and one adder stage. In product mode only product_* (b·W) is
+  meaningful.
+
+eq_fft
+  cancel (level); capture's ready, release and read ports; out
+  butterfly_request, butterfly_grant, and the butterfly input and output
+  buses; out accumulate_valid, accumulate_power, accumulate_bin[7:0],
+  accumulate_re[31:0], accumulate_im[31:0]; out pass_start, pass_done
+  (pulses around a window's cross-spectrum pass); out busy; a second twiddle
+  port for the solver, twiddle_index[6:0], out twiddle_re[15:0],
+  twiddle_im[15:0] (combinational); ports to the four working SRAMs.
+
+eq_accum
+  accumulate_* from eq_fft; first_window (level, stable over a pass); bank;
+  solver read port read_valid, read_bin[7:0], out read_data_valid,
+  read_c_re[31:0], read_c_im[31:0], read_p[31:0] (two cycles after
+  read_valid, from the bank that is not accumulating); out idle; ports to
+  the four accumulator SRAMs.
+
+eq_solver (parameter NUM_TAPS)
+  start (pulse), lambda[15:0] and step[3:0] (stable from start to done);
+  cancel (level); accumulator read port; butterfly request, grant and
+  buses; twiddle port; out target_valid, target_index, target_i, target_q;
+  out step_out[3:0]; out busy, out done (pulse); ports to both solver
+  SRAMs.
+
+eq_sched
+  cfg_enable, cfg_epoch_len[10:0], cfg_step[3:0], cfg_lambda[15:0],
+  cfg_restart (pulse); butterfly arbitration between eq_fft and eq_solver
+  (requests, grants, and the multiplexed butterfly input bus); pass_start,
+  pass_done; accumulator idle; out bank, first_window; out solver_start,
+  solver_lambda, solver_step; solver busy and done; tap loop busy and
+  update_done; capture pulses and busy; out flush and cancel; out
+  status_halted, status_solver_busy, status_window_pending, and the 16-bit
+  counters windows_arrived, windows_accepted, windows_dropped,
+  epochs_extended and tap_updates.
+
+eq_apb_regs (parameter NUM_TAPS)
+  pclk, preset_n (the APB side's internal reset), the APB4 slave pins;
+  clk, rst_n (the core's internal reset); out cfg_enable, cfg_step,
+  cfg_epoch_len, cfg_lambda, cfg_restart (core side); the status inputs
+  listed for eq_sched; out tap_index[4:0], tap_i[15:0], tap_q[15:0].
+
+Memory and butterfly connections
+--------------------------------
+
+The SRAM wrappers have whole-word ports. A single-port wrapper has clk,
+enable, write, address[7:0], write_data and read_data. A two-port wrapper
+has the same set twice, prefixed ``a_`` and ``b_``. A read is an enabled
+cycle with write low, and its data appears on read_data after that clock edge
+and holds until the next read on that port. A write is an enabled cycle with
+write high. Inside, each wrapper ties A_DLY and B_DLY to 1, the BIST inputs
+low and the bit masks to all ones.
+
+A unit's memory ports carry the wrapper's port names behind a memory prefix,
+for example ``cap0_a_address`` in eq_capture, ``rx1_b_write_data`` in eq_fft
+(prefixes rx0, rx1, ref0, ref1), ``x0_enable`` and ``p1_read_data`` in
+eq_accum (prefixes x0, x1, p0, p1) and ``g_write`` in eq_solver (prefixes h and
+g).
+
+eq_fft and eq_solver drive the butterfly through eq_sched with ports
+prefixed ``butterfly_``: out butterfly_request, in butterfly_grant, out
+butterfly_valid, butterfly_product, butterfly_tag, butterfly_a_re,
+butterfly_a_im, butterfly_b_re, butterfly_b_im, butterfly_w_re,
+butterfly_w_im, and in butterfly_out_valid, butterfly_out_tag,
+butterfly_sum_re, butterfly_sum_im, butterfly_diff_re, butterfly_diff_im,
+butterfly_product_re and butterfly_product_im. The butterfly's outputs go to
+both users, and each reads them only while it holds the grant. A user keeps
+its request high until its last result has come back, and the grant moves
+only when the request falls.
