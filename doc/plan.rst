@@ -326,6 +326,147 @@ A write to EPOCH_LEN, and a fresh copy after an APB reset, restart the open
 epoch: the window in its pass completes, and the next window to start its
 pass is the first of a new epoch.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized from 52%
+utilization counted as cell and macro area over core area. The twelve
+macros take 1.005 mm2 and the cells about 0.59 mm2, so the core is about
+3.07 mm2, 2,150 by 1,430 um. The first synthesis and placement confirm the
+cell area, and RTL freeze fixes the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 6
+     - 0.578
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 2
+     - 0.186
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 2
+     - 0.142
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 2
+     - 0.099
+
+The macros stand in six rows and two columns east of the FIR band. Each row
+faces its pins into a channel of about 200 um that it shares with the row
+across, and rows that stand back to back are 20 um apart for the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West column
+     - East column
+     - Pins face
+   * - R1
+     - u_fft_rx_ram0
+     - u_fft_rx_ram1
+     - south, into ch_north
+   * - R2
+     - u_fft_ref_ram0
+     - u_fft_ref_ram1
+     - north, into ch_north
+   * - R3
+     - u_cap_ram0
+     - u_cap_ram1
+     - south, into ch_mid
+   * - R4
+     - u_sol_h_ram
+     - u_sol_g_ram
+     - north, into ch_mid
+   * - R5
+     - u_acc_x_ram0
+     - u_acc_p_ram0
+     - south, into ch_south
+   * - R6
+     - u_acc_x_ram1
+     - u_acc_p_ram1
+     - north, into ch_south
+
+The width is the FIR band (440 um), its halo (20 um), the widest west macro
+(acc_x, 784 um), the spine (200 um) and the widest east macro (703 um),
+2,147 um in all. The height is three rows of 137 um, three of 119 um, three
+channels of 200 um and two gaps of 20 um, 1,407 um, which leaves about 20 um
+at the north edge for the pin strip. The FIR band holds eq_fir, about half
+the cells, at about 60% after the tree and repairs, because the tap loop and
+the APB logic sit at the west ends of ch_mid and ch_north.
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and
+Metal5 runs east-west, so all north-south traffic in the macro field uses the
+spine. Metal2 and Metal4 give 416 vertical tracks each across its 200 um, 832
+in all, against about 300 registered wires between the channels: capture to
+butterfly (about 85), butterfly to accumulator (about 110, the longest about
+600 um), inverse FFT to and from the solver memories (about 110) and G from
+the per-bin datapath to sol_g (about 60). The samples reach capture, and the
+tap loop reaches the FIR's shadow taps (one tap a cycle, 38 wires), at
+mid-height beside the west pins.
+
+A strip 25 um deep along every macro pin edge is kept at about 65% density
+for the DOUT flops, the input registers, the ties and the hold cells. The
+two ECO areas, beside the accumulator adders in ch_south and beside the APB
+status multiplexer in ch_north, are kept below 60% density.
+
+The grid uses Metal1 rails, Metal5 straps running east-west and TopMetal1
+straps running north-south, with the supply pins on TopMetal1. Macro grids
+cross the SRAM supply pins (VDD!, VDDARRAY! and VSS!, upright on Metal4) with
+Metal5 stripes. TopMetal2 belongs to the chip.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read (clock to DOUT 5.15 to 5.57 ns, times 1.05 derate, plus
+       0.22 ns uncertainty and the flop's setup)
+     - about 6.5 of 7.27 ns, so DOUT goes straight into a flop at the pin
+       edge; the SRAM clock arrives about 1 ns early, which gives the read
+       1 ns more
+   * - SRAM address and data hold (0.89 to 1.07 ns)
+     - met by the early SRAM clock, with a hold cell budgeted for each used
+       pin
+   * - SRAM address and data setup
+     - several nanoseconds to spare, less the 1 ns of early clock
+   * - sample bus input (2.9 ns outside)
+     - 4.15 ns to the input flops at the pins
+   * - symbol bus output (3.3 ns outside)
+     - 3.75 ns from clock to the output pins
+   * - APB inputs and outputs (10 ns outside)
+     - 9.4 ns, enough to decode into flops
+   * - scan (mux in front of every flop)
+     - about 0.18 ns on each path
+
+Placed timing at the slow corner, with scan, clock gates, the 5% derates and
+the 0.22 ns setup uncertainty, must be within about 5% of the period (WNS no
+worse than -0.36 ns) before routing starts.
+
+The FIR latency of 8 cycles, against the limit of 10, is the input flop, two
+product stages, three stages for the sum over the two cycles and the adder
+tree, rounding and saturation, and the output flop.
+
+A forward FFT stage issues 128 butterflies and drains a pipeline of about
+seven cycles (read, DOUT flop, three butterfly stages, write), so one
+transform takes about 8 x 135 = 1,080 cycles. A window takes two transforms
+and a cross-spectrum pass of 512 cycles, about 2,750 cycles. Known runs
+arrive every 2,952 cycles with pilots, so the butterfly is about 93% busy
+with windows. The inverse FFT issues one butterfly every two cycles, about
+8 x 264 = 2,110 cycles, and the per-bin pass of the solver about 43 cycles a
+bin, 11,000 in all.
+
 Clocks, resets and crossings
 ----------------------------
 

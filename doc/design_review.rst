@@ -1,0 +1,170 @@
+Rumilly-EQ design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below names the failing case,
+its severity, the fix taken into the design plan, and the test or run that
+covers it. A result stays open until that test or run has been made on the
+design as it stands, and then names the run.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 30 22 12
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR1
+     - Carrier phase summed across windows. A 5 kHz offset turns the phase
+       0.67 rad between pilot windows, and H comes out about 6.5 times too
+       small.
+     - serious
+     - Capture sums r = Σ y·x* while filling, a CORDIC makes a unit phasor,
+       and the reference is rotated by it at FFT stage 0.
+     - model test of the offset case; bench run ``test=offset``
+     - open
+   * - DR2
+     - Solver stalls accumulation. Holding the butterfly for the whole solve
+       drops about half the windows at EPOCH_LEN = 4.
+     - serious
+     - The per-bin pass runs on the solver's own multiplier and reciprocal
+       unit, only the inverse FFT takes the butterfly, and the open epoch
+       extends until the solver is free.
+     - bench runs ``test=workload`` (arrived, accepted, dropped) and
+       ``test=epoch1`` (extension count)
+     - open
+   * - DR3
+     - Raised-cosine pulse inverted with the channel. A flat transponder
+       leaves 12.6 to 23.4 dB of signal to ISI.
+     - serious
+     - The solver divides H by R(k) where R(k) ≥ 1 and sets
+       G = 1/(1 + λ) elsewhere.
+     - model test of the flat channel; bench run ``test=flat``
+     - open
+   * - DR4
+     - ENABLE taken only at an epoch start, so a disable can still move the
+       taps up to 22 ms later, and a disabled core never sees ENABLE again.
+     - serious
+     - ENABLE acts at once (at the latest at the next window boundary),
+       clearing it discards the open epoch and a running solve, and STATUS
+       shows HALTED.
+     - bench run ``test=enable``
+     - open
+   * - DR5
+     - Accumulator rows do not fit beside the spine as first drawn.
+     - serious
+     - acc_x in the west column and acc_p in the east, with a straight spine
+       of about 200 um.
+     - floorplan check in CI; global-route overflow in the first full pass
+     - open
+   * - DR6
+     - FIR band over-full at 80% once scan and repairs are in.
+     - serious
+     - The tap loop and APB move to the channels' west ends and the band
+       widens to about 440 um.
+     - per-region density report of the placed design
+     - open
+   * - DR7
+     - SRAM pin-edge strips over-full, and SRAM hold underestimated.
+     - serious
+     - Strips 25 um deep, SRAM clocks about 1 ns early, shared ties, and a
+       hold cell budgeted for every used address and data pin.
+     - strip density at placement; hold at slow and fast in the first full
+       pass
+     - open
+   * - DR8
+     - Clock handshakes lose their place under one domain's reset.
+     - serious
+     - Four-phase handshakes through eq_sync, each half reset in its own
+       domain, the core pulls its configuration, and the core's reset state
+       drives PSLVERR.
+     - bench runs ``test=core_reset`` and ``test=apb_reset``
+     - open
+   * - DR9
+     - No free clock-leaf slot for the ECO's flops under the fanout limit
+       of 8.
+     - serious for the ECO
+     - Leaves within 50 um of the ECO areas carry at most six sinks, checked
+       by a script after the tree is built.
+     - free-slot report of the first full pass
+     - open
+   * - DR10
+     - Sizing by placed cells counts ties.
+     - minor
+     - Ties are shared up to the fanout limit, and ties and buffers are
+       reported beside the placed count.
+     - cell-count record of the first synthesis and placement
+     - open
+   * - DR11
+     - The first APB access after presetn can hang when its setup phase
+       was not seen.
+     - minor
+     - pready is low in reset, and a transfer starts whenever psel is high
+       and none is in progress.
+     - bench run ``test=apb_first``
+     - open
+   * - DR12
+     - Unused APB inputs fail the structure check.
+     - minor
+     - Every APB4 input is used or listed as unread with its reason.
+     - structure check of the first full pass
+     - open
+
+Findings of the second review
+-----------------------------
+
+These cases were found by a second reading of the plan and the
+requirements. Each held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 30 22 12
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - SR1
+     - In-band R(k) is 2, not 1. The even T/2 samples of the pulse are
+       1, 0, 0, so R(k) + R(k + 128) = 2, and dividing by 1 gives G = 0.5
+       in band against 1 out of band. Symbols would leave at half amplitude
+       with band-edge ripple.
+     - serious
+     - R(k) = 2 in band with the roll-off scaled alike, and the received
+       amplitude of a unit reference point stated (128 + 128j).
+     - model test of the flat channel; bench run ``test=flat``
+     - open
+   * - SR2
+     - A core reset during an APB read can return mixed data without
+       PSLVERR, because the held register clears while pclk samples it and
+       the reset state takes two pclk edges to arrive.
+     - serious
+     - Held data registers have no reset, and each domain's internal reset
+       lasts at least four pclk periods.
+     - bench run ``test=core_reset``
+     - open
+   * - SR3
+     - Clearing ENABLE leaves the running solve and captured windows
+       undefined, so a swap can fall between two tap reads and a fresh epoch
+       can hold windows from before the disable.
+     - serious
+     - Clearing ENABLE cancels the solve and any pending tap update and
+       discards every captured window; STATUS.HALTED shows completion.
+     - bench run ``test=enable``
+     - open
+   * - SR4
+     - The centre tap is undefined for an even tap count, and a mismatch
+       between the tap loop and the solver shifts symbols by T/2.
+     - serious
+     - The centre index is NUM_TAPS/2 for every allowed count. It holds lag
+       0 in the solver and the reset taps and multiplies the smp_sym sample.
+     - bench run ``test=fir``; model tests at 12, 16 and 20 taps
+     - open
