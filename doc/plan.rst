@@ -132,9 +132,9 @@ multiplies the smp_sym sample of the symbol being formed, and the reset taps
 are a unit impulse there (tap c = 8192 + 0j, all others zero). The solver
 keeps lags ``-c`` to ``c - 1`` in the same order, so tap i holds lag i - c.
 
-A symbol is formed when the sample c places after a smp_sym sample arrives.
-That is the smp_sym sample itself when c is even and the second sample of the
-pair when c is odd. The symbol is
+A symbol is formed when the sample c places after its smp_sym sample
+arrives. When c is even that completing sample is the smp_sym sample of a
+later symbol, and when c is odd it is the second sample of a later pair. The symbol is
 
     z = Σ_{i=0}^{NUM_TAPS-1} tap[i] · y[n - i]
 
