@@ -33,7 +33,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=fir", "+test=offset", "+test=windows", "+test=flat", "+test=enable",
+                 "+test=corereset", "+test=apbreset", "+test=apbstart", "+test=registers", "+test=epochlen"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rumilly_eq_model.py",

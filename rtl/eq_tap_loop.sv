@@ -1,0 +1,133 @@
+// Tap loop. Each target from the solver moves its tap by (target - tap) >>> step, the new
+// tap is stored here and loaded into the FIR's shadow set in the same cycle, and after the
+// last tap the FIR is asked to swap the set in. The stored taps are also the readback.
+module eq_tap_loop #(
+  parameter int NUM_TAPS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        target_valid,
+  input  logic [4:0]  target_index,
+  input  logic [15:0] target_i,
+  input  logic [15:0] target_q,
+  input  logic [3:0]  step,
+  output logic        load_valid,
+  output logic [4:0]  load_index,
+  output logic [15:0] load_i,
+  output logic [15:0] load_q,
+  output logic        swap_request,
+  input  logic        swap_done,
+  output logic        busy,
+  output logic        update_done,
+  input  logic [4:0]  read_index,
+  output logic [15:0] read_i,
+  output logic [15:0] read_q
+);
+
+  localparam int CENTRE = NUM_TAPS / 2;
+
+  // Stored taps
+  // Places from NUM_TAPS to 31 are constant zero, so both read ports are plain
+  // multiplexers over 32 entries and read zero there.
+  logic [31:0][15:0] tap_i;
+  logic [31:0][15:0] tap_q;
+
+  for (genvar t = 0; t < 32; t++) begin : gen_tap
+    if (t < NUM_TAPS) begin : gen_stored
+      localparam logic [15:0] RESET_I = (t == CENTRE) ? 16'd8192 : 16'd0;
+      logic [15:0] stored_i;
+      logic [15:0] stored_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored_i <= RESET_I;
+          stored_q <= '0;
+        end else if (load_valid && load_index == 5'(t)) begin
+          stored_i <= load_i;
+          stored_q <= load_q;
+        end
+      end
+
+      assign tap_i[t] = stored_i;
+      assign tap_q[t] = stored_q;
+    end else begin : gen_absent
+      assign tap_i[t] = '0;
+      assign tap_q[t] = '0;
+    end
+  end
+
+  assign read_i = tap_i[read_index];
+  assign read_q = tap_q[read_index];
+
+  // Difference to the target
+  logic        difference_valid;
+  logic [4:0]  difference_index;
+  logic [15:0] old_i;
+  logic [15:0] old_q;
+  logic [16:0] difference_i;
+  logic [16:0] difference_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= target_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference_index <= target_index;
+    old_i <= tap_i[target_index];
+    old_q <= tap_q[target_index];
+    difference_i <= {target_i[15], target_i} - {tap_i[target_index][15], tap_i[target_index]};
+    difference_q <= {target_q[15], target_q} - {tap_q[target_index][15], tap_q[target_index]};
+  end
+
+  // Step and shadow load
+  // The new tap lies between the old tap and the target, so it always fits 16 bits.
+  logic [15:0] shifted_i;
+  logic [15:0] shifted_q;
+
+  assign shifted_i = 16'($signed(difference_i) >>> step);
+  assign shifted_q = 16'($signed(difference_q) >>> step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= difference_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_index <= difference_index;
+    load_i <= old_i + shifted_i;
+    load_q <= old_q + shifted_q;
+  end
+
+  // Swap and completion
+  logic swap_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_request <= 1'b0;
+      swap_waiting <= 1'b0;
+      busy <= 1'b0;
+      update_done <= 1'b0;
+    end else begin
+      swap_request <= load_valid && load_index == 5'(NUM_TAPS - 1);
+      update_done <= swap_waiting & swap_done;
+      if (swap_request) begin
+        swap_waiting <= 1'b1;
+      end else if (swap_done) begin
+        swap_waiting <= 1'b0;
+      end
+      if (target_valid) begin
+        busy <= 1'b1;
+      end else if (swap_waiting & swap_done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1482 @@
+// Self-checking testbench of rumilly_eq, one scenario a run (+test=NAME).
+module rumilly_eq_tb;
+
+  localparam int NUM_TAPS = 16;
+  localparam int CENTRE = NUM_TAPS / 2;
+  localparam int CASE_DEPTH = 1 << 16;
+  localparam int APB_TIMEOUT = 400;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int STATED_LATENCY = 8;
+  localparam int UNIT_TAP = 8192;
+  localparam int DEFAULT_LAMBDA = 655;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_STEP = 12'h004;
+  localparam logic [11:0] ADDR_EPOCH_LEN = 12'h008;
+  localparam logic [11:0] ADDR_LAMBDA = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_ARRIVED = 12'h014;
+  localparam logic [11:0] ADDR_ACCEPTED = 12'h018;
+  localparam logic [11:0] ADDR_DROPPED = 12'h01C;
+  localparam logic [11:0] ADDR_EXTENDED = 12'h020;
+  localparam logic [11:0] ADDR_TAP_UPDATES = 12'h024;
+  localparam logic [11:0] ADDR_INFO = 12'h028;
+  localparam logic [11:0] ADDR_TAP = 12'h100;
+
+  localparam logic [31:0] HALTED = 32'h1;
+  localparam logic [31:0] SOLVER_BUSY = 32'h2;
+  localparam logic [31:0] WINDOW_PENDING = 32'h4;
+
+  // Clocks
+  real core_period_ns = 7.27;
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.27;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial forever #10 pclk = ~pclk;
+
+  // Design ports
+  logic rst_core_n = 1'b0;
+  logic presetn = 1'b0;
+  logic smp_valid = 1'b0;
+  logic smp_sym = 1'b0;
+  logic smp_known = 1'b0;
+  logic [1:0] smp_ref = '0;
+  logic [9:0] smp_i = '0;
+  logic [9:0] smp_q = '0;
+  logic sym_valid;
+  logic [11:0] sym_i;
+  logic [11:0] sym_q;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [3:0] pstrb = '0;
+  logic [2:0] pprot = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  rumilly_eq dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .smp_valid(smp_valid),
+    .smp_sym(smp_sym),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_known(smp_known),
+    .smp_ref(smp_ref),
+    .sym_valid(sym_valid),
+    .sym_i(sym_i),
+    .sym_q(sym_q),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .pstrb(pstrb),
+    .pprot(pprot),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Verdict
+  int error_count = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  task automatic finish_bench();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // Test inputs
+  logic [31:0] case_memory [CASE_DEPTH];
+  int case_length = 0;
+  logic [31:0] model_taps [NUM_TAPS];
+  real tolerance = 0.0;
+
+  task automatic load_case(string name);
+    string path;
+    int file;
+    int code;
+    string line;
+    bit found;
+    int valid_count;
+    for (int k = 0; k < CASE_DEPTH; k++) case_memory[k] = 32'hFFFF_FFFF;
+    path = {"tests/cases/", name, ".samples.hex"};
+    $readmemh(path, case_memory);
+    case_length = 0;
+    while (case_length < CASE_DEPTH && case_memory[case_length][31] == 1'b0) case_length++;
+    if (case_length == 0) fail({"no samples read from ", path});
+    if (case_length == CASE_DEPTH) fail({path, " is longer than the bench's case memory"});
+    valid_count = 0;
+    for (int k = 0; k < case_length; k++) if (case_memory[k][24]) valid_count++;
+    if (valid_count % 2 != 0) fail({path, " holds an odd number of valid samples, so smp_sym cannot alternate across its repeat"});
+
+    for (int k = 0; k < NUM_TAPS; k++) model_taps[k] = 32'hDEAD_BEEF;
+    path = {"tests/cases/", name, ".taps.hex"};
+    $readmemh(path, model_taps);
+    for (int k = 0; k < NUM_TAPS; k++) if (model_taps[k] === 32'hDEAD_BEEF) fail($sformatf("%s lacks tap %0d", path, k));
+
+    path = {"tests/cases/", name, ".tolerance"};
+    found = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path});
+    end else begin
+      while (!found && !$feof(file)) begin
+        code = $fgets(line, file);
+        if (code == 0) break;
+        if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+        if ($sscanf(line, "%f", tolerance) == 1) found = 1;
+      end
+      $fclose(file);
+    end
+    if (!found) fail({"no tolerance in ", path});
+    $display("case %s: %0d samples, %0d valid, tolerance %0.2f LSB", name, case_length, valid_count, tolerance);
+  endtask
+
+  function automatic int part_i(logic [31:0] word);
+    return int'($signed(word[15:0]));
+  endfunction
+
+  function automatic int part_q(logic [31:0] word);
+    return int'($signed(word[31:16]));
+  endfunction
+
+  // Taps of the bench's own FIR
+  int fir_tap_i [NUM_TAPS];
+  int fir_tap_q [NUM_TAPS];
+
+  // Sample stream
+  typedef enum int {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
+  source_t source = SOURCE_IDLE;
+  int case_index = 0;
+  bit last_driven_sym = 1'b0;
+  int random_valid_percent = 100;
+  int random_known_percent = 0;
+  bit random_bursts = 1'b0;
+  int burst_left = 0;
+  int burst_countdown = 100;
+  int burst_kind = 0;
+  int burst_i [NUM_TAPS];
+  int burst_q [NUM_TAPS];
+
+  function automatic int extreme(bit positive);
+    return positive ? 511 : -512;
+  endfunction
+
+  // Samples that drive one part of a symbol's sum to its largest or smallest value under the
+  // bench's taps, in turn for I and Q.
+  function automatic void plan_burst();
+    int k;
+    bit flip;
+    flip = burst_kind[0];
+    for (int i = 0; i < NUM_TAPS; i++) begin
+      k = NUM_TAPS - 1 - i;
+      if (burst_kind[1] == 1'b0) begin
+        burst_i[k] = extreme((fir_tap_i[i] >= 0) ^ flip);
+        burst_q[k] = extreme((fir_tap_q[i] < 0) ^ flip);
+      end else begin
+        burst_i[k] = extreme((fir_tap_q[i] >= 0) ^ flip);
+        burst_q[k] = extreme((fir_tap_i[i] >= 0) ^ flip);
+      end
+    end
+    burst_kind = (burst_kind + 1) % 4;
+  endfunction
+
+  // Drives the next sample, or noise with smp_valid low, just after a falling edge of clk_core.
+  function automatic void drive_sample();
+    logic [31:0] word;
+    int k;
+    case (source)
+      SOURCE_IDLE: begin
+        smp_valid = 1'b0;
+      end
+      SOURCE_CASE: begin
+        word = case_memory[case_index];
+        if (word[24] && word[23] == last_driven_sym) begin
+          // A filler sample keeps smp_sym alternating where the case is entered.
+          smp_valid = 1'b1;
+          smp_sym = !last_driven_sym;
+          smp_known = 1'b0;
+          smp_ref = 2'b00;
+          smp_i = '0;
+          smp_q = '0;
+          last_driven_sym = !last_driven_sym;
+        end else begin
+          {smp_valid, smp_sym, smp_known, smp_ref, smp_q, smp_i} = word[24:0];
+          if (word[24]) last_driven_sym = word[23];
+          case_index = (case_index + 1 == case_length) ? 0 : case_index + 1;
+        end
+      end
+      SOURCE_RANDOM: begin
+        if (burst_left == 0 && random_bursts && burst_countdown > 0) burst_countdown--;
+        if ($urandom_range(99) < random_valid_percent) begin
+          smp_valid = 1'b1;
+          smp_sym = !last_driven_sym;
+          last_driven_sym = !last_driven_sym;
+          smp_known = ($urandom_range(99) < random_known_percent);
+          smp_ref = 2'($urandom);
+          if (burst_left == 0 && random_bursts && burst_countdown == 0 && last_driven_sym == 1'b0) begin
+            plan_burst();
+            burst_left = NUM_TAPS;
+            burst_countdown = 60 + $urandom_range(80);
+          end
+          if (burst_left > 0) begin
+            k = NUM_TAPS - burst_left;
+            smp_i = 10'(burst_i[k]);
+            smp_q = 10'(burst_q[k]);
+            burst_left--;
+          end else begin
+            smp_i = 10'($urandom);
+            smp_q = 10'($urandom);
+          end
+        end else begin
+          // Fields of an invalid cycle are noise that the design must ignore.
+          smp_valid = 1'b0;
+          smp_sym = 1'($urandom);
+          smp_known = 1'($urandom);
+          smp_ref = 2'($urandom);
+          smp_i = 10'($urandom);
+          smp_q = 10'($urandom);
+        end
+      end
+      default: smp_valid = 1'b0;
+    endcase
+  endfunction
+
+  task automatic stream_case();
+    case_index = 0;
+    source = SOURCE_CASE;
+  endtask
+
+  task automatic stream_random(int valid_percent, int known_percent, bit bursts);
+    random_valid_percent = valid_percent;
+    random_known_percent = known_percent;
+    random_bursts = bursts;
+    burst_left = 0;
+    burst_countdown = 40;
+    source = SOURCE_RANDOM;
+  endtask
+
+  task automatic stream_idle();
+    source = SOURCE_IDLE;
+  endtask
+
+  // Symbol monitor and reference FIR
+  typedef struct {
+    longint cycle;
+    bit check_value;
+    int expect_i;
+    int expect_q;
+  } due_t;
+
+  due_t due_queue [$];
+  longint core_cycle = 0;
+  longint symbols_out = 0;
+  longint symbols_checked = 0;
+  longint symbols_wrong = 0;
+  int latency_seen = -1;
+  bit monitor_armed = 1'b0;
+  bit monitor_blank = 1'b1;
+  bit blank_before = 1'b0;
+  bit fir_check = 1'b0;
+  bit previous_sym_valid = 1'b0;
+  bit previous_input_sym = 1'b0;
+  bit input_seen = 1'b0;
+  bit pairing_fresh = 1'b1;
+  int samples_since_reset = 0;
+  int history_i [NUM_TAPS];
+  int history_q [NUM_TAPS];
+
+  function automatic int saturate12(longint value);
+    if (value > 2047) return 2047;
+    if (value < -2048) return -2048;
+    return int'(value);
+  endfunction
+
+  function automatic void clear_history();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      history_i[k] = 0;
+      history_q[k] = 0;
+    end
+    due_queue.delete();
+    input_seen = 1'b0;
+    samples_since_reset = 0;
+    pairing_fresh = 1'b1;
+  endfunction
+
+  function automatic void set_unit_taps();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      fir_tap_i[k] = (k == CENTRE) ? UNIT_TAP : 0;
+      fir_tap_q[k] = 0;
+    end
+  endfunction
+
+  // Outputs are read and inputs driven at the falling edge of clk_core, half a cycle from the
+  // design's sampling edge. A sample driven at fall n is present at the next rising edge, and a
+  // symbol read at fall m is present at the rising edge after it, so the latency is m - n.
+  always @(negedge clk_core) begin
+    longint sum_i;
+    longint sum_q;
+    due_t due;
+    core_cycle++;
+
+    // Outputs. A reset asserted in this time step may not have reached the flops yet, so
+    // sym_valid is judged from the second falling edge of a reset or pause on.
+    if (!rst_core_n || monitor_blank) begin
+      if (monitor_armed && blank_before && sym_valid) fail("sym_valid high while the core is in reset or its sample bus is ignored");
+      clear_history();
+      blank_before = 1'b1;
+    end else begin
+      blank_before = 1'b0;
+      while (due_queue.size() > 0 && core_cycle - due_queue[0].cycle > longint'(LATENCY_LIMIT)) begin
+        fail($sformatf("the symbol completed at cycle %0d did not leave within %0d cycles", due_queue[0].cycle, LATENCY_LIMIT));
+        void'(due_queue.pop_front());
+      end
+      if (sym_valid) begin
+        symbols_out++;
+        if (previous_sym_valid) fail("sym_valid high in two cycles in a row");
+        // The first symbol after a reset is matched at the latency seen so far, or else the
+        // interface's stated one, where a symbol is due then. Symbols lost after a reset
+        // then show as lost rather than as late.
+        if (pairing_fresh) begin
+          pairing_fresh = 1'b0;
+          for (int k = 1; k < due_queue.size(); k++) begin
+            if (core_cycle - due_queue[k].cycle == longint'(latency_seen < 0 ? STATED_LATENCY : latency_seen)) begin
+              repeat (k) begin
+                fail($sformatf("the symbol completed at cycle %0d did not leave", due_queue[0].cycle));
+                void'(due_queue.pop_front());
+              end
+              break;
+            end
+          end
+        end
+        if (due_queue.size() == 0) begin
+          fail("sym_valid with no symbol due");
+        end else begin
+          due = due_queue.pop_front();
+          if (latency_seen < 0) begin
+            latency_seen = int'(core_cycle - due.cycle);
+            $display("FIR latency %0d cycles from the completing sample to sym_valid", latency_seen);
+          end else if (core_cycle - due.cycle != longint'(latency_seen)) begin
+            fail($sformatf("symbol after %0d cycles, earlier ones after %0d", core_cycle - due.cycle, latency_seen));
+          end
+          if (due.check_value) begin
+            symbols_checked++;
+            if (int'($signed(sym_i)) != due.expect_i || int'($signed(sym_q)) != due.expect_q) begin
+              symbols_wrong++;
+              fail($sformatf("symbol (%0d, %0d), expected (%0d, %0d)", $signed(sym_i), $signed(sym_q), due.expect_i, due.expect_q));
+            end
+          end
+        end
+      end
+    end
+    previous_sym_valid = sym_valid;
+
+    // Inputs and the bench's own FIR
+    drive_sample();
+    if (rst_core_n && !monitor_blank && smp_valid) begin
+      if (input_seen && smp_sym == previous_input_sym) fail("bench stimulus breaks smp_sym alternation");
+      previous_input_sym = smp_sym;
+      input_seen = 1'b1;
+      for (int k = NUM_TAPS - 1; k > 0; k--) begin
+        history_i[k] = history_i[k - 1];
+        history_q[k] = history_q[k - 1];
+      end
+      history_i[0] = int'($signed(smp_i));
+      history_q[0] = int'($signed(smp_q));
+
+      // A symbol is formed when the sample CENTRE places after its own smp_sym sample
+      // arrives, so the first CENTRE samples after a reset complete none.
+      samples_since_reset++;
+      if (smp_sym && samples_since_reset > CENTRE) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          sum_i += longint'(fir_tap_i[k]) * history_i[k] - longint'(fir_tap_q[k]) * history_q[k];
+          sum_q += longint'(fir_tap_i[k]) * history_q[k] + longint'(fir_tap_q[k]) * history_i[k];
+        end
+        due.cycle = core_cycle;
+        due.check_value = fir_check;
+        due.expect_i = saturate12((sum_i + 1024) >>> 11);
+        due.expect_q = saturate12((sum_q + 1024) >>> 11);
+        due_queue.push_back(due);
+      end
+    end
+  end
+
+  // APB requester and completer checks
+  bit apb_monitor = 1'b0;
+
+  // The requester drives at the falling edge of pclk. The completer's outputs are checked just
+  // after it, against the requester's signals that the next rising edge will see.
+  always @(negedge pclk) begin
+    #0.01;
+    if (apb_monitor) begin
+      if (pready && !(psel && penable)) fail("pready high outside the access phase of a transfer");
+      if (pslverr && !pready) fail("pslverr high without pready");
+      if (!presetn && pready) fail("pready high while presetn is low");
+    end
+  end
+
+  // Waits for pready with psel and penable driven for the access phase, then ends the transfer.
+  task automatic apb_complete(input string what, input int limit, output logic [31:0] read_data, output bit error,
+                              output int waits);
+    waits = 0;
+    while (!pready) begin
+      @(negedge pclk);
+      waits++;
+      if (waits > limit) begin
+        fail({what, " never completed"});
+        break;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [3:0] strobe, input bit skip_setup, output logic [31:0] read_data,
+                              output bit error, output int waits);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = skip_setup;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? write_data : 32'($urandom);
+    pstrb = write ? strobe : 4'b0000;
+    pprot = 3'($urandom);
+    if (!skip_setup) begin
+      @(negedge pclk);
+      penable = 1'b1;
+    end
+    apb_complete($sformatf("APB %s of 0x%03h", write ? "write" : "read", address), APB_TIMEOUT, read_data, error, waits);
+  endtask
+
+  function automatic bit config_register(logic [11:0] address);
+    return address == ADDR_CTRL || address == ADDR_STEP || address == ADDR_EPOCH_LEN || address == ADDR_LAMBDA || address == ADDR_INFO;
+  endfunction
+
+  task automatic write_strobed(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] ignored;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, strobe, 1'b0, ignored, error, waits);
+    if (error) fail($sformatf("write of 0x%08h to 0x%03h ended with PSLVERR", data, address));
+    if (waits != 0) fail($sformatf("write to 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    write_strobed(address, data, 4'b1111);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, 1'b0, data, error, waits);
+    if (error) fail($sformatf("read of 0x%03h ended with PSLVERR", address));
+    if (config_register(address) && waits != 0) fail($sformatf("read of 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [31:0] data, string what);
+    logic [31:0] ignored;
+    bit error;
+    int waits;
+    apb_transfer(write, address, data, 4'b1111, 1'b0, ignored, error, waits);
+    if (!error) fail($sformatf("%s: %s of 0x%03h ended without PSLVERR", what, write ? "write" : "read", address));
+  endtask
+
+  // Core waits and register polling
+  bit seen_solver_busy = 1'b0;
+  bit seen_window_pending = 1'b0;
+  bit seen_running = 1'b0;
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_pclk(int cycles);
+    repeat (cycles) @(negedge pclk);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+    if ((status & ~32'h7) != 0) fail($sformatf("STATUS 0x%08h has reserved bits set (OVERFLOW reads 0 in this revision)", status));
+    if ((status & SOLVER_BUSY) != 0) seen_solver_busy = 1'b1;
+    if ((status & WINDOW_PENDING) != 0) seen_window_pending = 1'b1;
+    if ((status & HALTED) == 0) seen_running = 1'b1;
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data[31:16] != 0) fail($sformatf("counter 0x%03h reads 0x%08h with upper bits set", address, data));
+    value = int'(data[15:0]);
+  endtask
+
+  // Polls until a core-backed read succeeds, which follows the end of a core reset.
+  task automatic wait_core_readable(real limit_ns);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, 4'h0, 1'b0, data, error, waits);
+      if (!error) break;
+      if ($realtime > deadline) begin
+        fail("core-backed reads still end with PSLVERR after the core reset ended");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real limit_ns, string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      read_status(status);
+      if ((status & mask) == value) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("timed out waiting for %s (STATUS 0x%08h)", what, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_tap_updates(input int minimum, input real limit_ns, output int updates);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      read_status(status);
+      read_counter(ADDR_TAP_UPDATES, updates);
+      if (updates >= minimum) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("timed out waiting for TAP_UPDATES to reach %0d (it is %0d)", minimum, updates));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int minimum, input real limit_ns, output int accepted);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      read_counter(ADDR_ACCEPTED, accepted);
+      if (accepted >= minimum) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("timed out waiting for WINDOWS_ACCEPTED to reach %0d (it is %0d)", minimum, accepted));
+        break;
+      end
+    end
+  endtask
+
+  // Taps
+  logic [31:0] dut_taps [NUM_TAPS];
+  int expect_i [NUM_TAPS];
+  int expect_q [NUM_TAPS];
+
+  task automatic read_taps(output int updates);
+    int count_before;
+    int count_after;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      read_counter(ADDR_TAP_UPDATES, count_before);
+      for (int k = 0; k < NUM_TAPS; k++) read_register(ADDR_TAP + 12'(4 * k), dut_taps[k]);
+      read_counter(ADDR_TAP_UPDATES, count_after);
+      updates = count_after;
+      if (count_before == count_after) return;
+    end
+    fail("no consistent tap set after six tries");
+  endtask
+
+  function automatic void expect_model();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      expect_i[k] = part_i(model_taps[k]);
+      expect_q[k] = part_q(model_taps[k]);
+    end
+  endfunction
+
+  function automatic void expect_unit();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      expect_i[k] = (k == CENTRE) ? UNIT_TAP : 0;
+      expect_q[k] = 0;
+    end
+  endfunction
+
+  // One update of the tap loop from old toward the expected targets, tap + ((target - tap) >>> step).
+  function automatic void step_expectation(logic [31:0] old_taps [NUM_TAPS], int step);
+    int old_i;
+    int old_q;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      old_i = part_i(old_taps[k]);
+      old_q = part_q(old_taps[k]);
+      expect_i[k] = old_i + ((expect_i[k] - old_i) >>> step);
+      expect_q[k] = old_q + ((expect_q[k] - old_q) >>> step);
+    end
+  endfunction
+
+  function automatic void expect_step_from(logic [31:0] old_taps [NUM_TAPS], int step);
+    expect_model();
+    step_expectation(old_taps, step);
+  endfunction
+
+  function automatic void check_taps(string what, real allowed);
+    real worst;
+    real error_i;
+    real error_q;
+    worst = 0.0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      error_i = (part_i(dut_taps[k]) > expect_i[k]) ? part_i(dut_taps[k]) - expect_i[k] : expect_i[k] - part_i(dut_taps[k]);
+      error_q = (part_q(dut_taps[k]) > expect_q[k]) ? part_q(dut_taps[k]) - expect_q[k] : expect_q[k] - part_q(dut_taps[k]);
+      if (error_i > worst) worst = error_i;
+      if (error_q > worst) worst = error_q;
+      if (error_i > allowed || error_q > allowed)
+        fail($sformatf("%s: tap %0d is (%0d, %0d), expected (%0d, %0d) within %0.2f", what, k, part_i(dut_taps[k]),
+                       part_q(dut_taps[k]), expect_i[k], expect_q[k], allowed));
+    end
+    $display("%s: largest tap error %0.0f LSB (allowed %0.2f)", what, worst, allowed);
+  endfunction
+
+  // The flat case's taps scale with 1/(1 + lambda), since every bin holds 1/(1 + lambda).
+  localparam int BIG_LAMBDA = 65535;
+
+  function automatic void expect_flat_at_big_lambda();
+    real scale;
+    scale = (1.0 + real'(DEFAULT_LAMBDA) / 65536.0) / (1.0 + real'(BIG_LAMBDA) / 65536.0);
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      expect_i[k] = int'(real'(part_i(model_taps[k])) * scale);
+      expect_q[k] = int'(real'(part_q(model_taps[k])) * scale);
+    end
+  endfunction
+
+  function automatic bit taps_equal(logic [31:0] first [NUM_TAPS], logic [31:0] second [NUM_TAPS]);
+    for (int k = 0; k < NUM_TAPS; k++) if (first[k] !== second[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void use_dut_taps();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      fir_tap_i[k] = part_i(dut_taps[k]);
+      fir_tap_q[k] = part_q(dut_taps[k]);
+    end
+  endfunction
+
+  // Resets
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    monitor_blank = 1'b1;
+    wait_core(2);
+    monitor_armed = 1'b1;
+    wait_pclk(4);
+    apb_monitor = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_core_readable(5000.0);
+    set_unit_taps();
+    monitor_blank = 1'b0;
+  endtask
+
+  // After a core reset the stream keeps running through the release, then pauses so that
+  // the bench's delay line restarts empty, as the design's does. The caller resumes it.
+  task automatic pause_after_core_reset();
+    monitor_blank = 1'b1;
+    wait_core(6);
+    stream_idle();
+    wait_core(60);
+    set_unit_taps();
+    monitor_blank = 1'b0;
+  endtask
+
+  task automatic configure(int step, int epoch_len, int lambda, bit enable);
+    write_register(ADDR_STEP, 32'(step));
+    write_register(ADDR_EPOCH_LEN, 32'(epoch_len));
+    write_register(ADDR_LAMBDA, 32'(lambda));
+    write_register(ADDR_CTRL, 32'(enable));
+  endtask
+
+  task automatic disable_and_halt();
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 200000.0, "HALTED after ENABLE cleared");
+  endtask
+
+  // Counter consistency once halted
+  task automatic check_window_counters(output int arrived, output int accepted, output int dropped, output int extended,
+                                       output int updates);
+    read_counter(ADDR_ARRIVED, arrived);
+    read_counter(ADDR_ACCEPTED, accepted);
+    read_counter(ADDR_DROPPED, dropped);
+    read_counter(ADDR_EXTENDED, extended);
+    read_counter(ADDR_TAP_UPDATES, updates);
+    $display("WINDOWS_ARRIVED %0d WINDOWS_ACCEPTED %0d WINDOWS_DROPPED %0d EPOCHS_EXTENDED %0d TAP_UPDATES %0d",
+             arrived, accepted, dropped, extended, updates);
+    check(arrived == accepted + dropped, "WINDOWS_ARRIVED differs from WINDOWS_ACCEPTED plus WINDOWS_DROPPED");
+  endtask
+
+  // FIR checks on a random stream with gaps and full-scale bursts
+  task automatic check_fir_random(int cycles, int valid_percent);
+    longint checked_before;
+    longint wrong_before;
+    checked_before = symbols_checked;
+    wrong_before = symbols_wrong;
+    fir_check = 1'b1;
+    stream_random(valid_percent, 20, 1'b1);
+    wait_core(cycles);
+    stream_idle();
+    wait_core(LATENCY_LIMIT + 4);
+    fir_check = 1'b0;
+    $display("FIR: %0d symbols checked against the bench's sum with smp_valid %0d%% of cycles, %0d wrong",
+             symbols_checked - checked_before, valid_percent, symbols_wrong - wrong_before);
+    check(symbols_checked - checked_before > longint'(cycles * valid_percent / 400), "too few symbols left the FIR");
+  endtask
+
+  //---------------------------------------------------------------------------------------------
+  // Runs
+  //---------------------------------------------------------------------------------------------
+
+  // Sustained workload: throughput, latency, window counters and converged taps
+  task automatic test_workload();
+    longint first_cycle;
+    longint first_symbols;
+    longint last_cycle;
+    longint last_symbols;
+    real msym_per_s;
+    int updates;
+    int arrived;
+    int accepted;
+    int dropped;
+    int extended;
+    load_case("workload");
+    power_on();
+    configure(0, 8, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+    wait_core(1000);
+    first_cycle = core_cycle;
+    first_symbols = symbols_out;
+    wait_tap_updates(2, 2.0e6, updates);
+    last_cycle = core_cycle;
+    last_symbols = symbols_out;
+    msym_per_s = real'(last_symbols - first_symbols) * 1000.0 / (real'(last_cycle - first_cycle) * core_period_ns);
+    $display("FIGURE msym_per_s %0.3f", msym_per_s);
+    if (latency_seen >= 0) $display("FIGURE fir_latency_cycles %0d", latency_seen);
+    check(msym_per_s >= 68.75, $sformatf("throughput %0.3f Msym/s is below 68.75", msym_per_s));
+    check(latency_seen >= 0 && latency_seen <= LATENCY_LIMIT, $sformatf("FIR latency %0d cycles is over the limit", latency_seen));
+    check(seen_solver_busy, "STATUS.SOLVER_BUSY never seen high");
+    check(seen_window_pending, "STATUS.WINDOW_PENDING never seen high");
+    check(seen_running, "STATUS.HALTED never seen low while enabled");
+    read_taps(updates);
+    expect_model();
+    check_taps("workload taps against the model", tolerance);
+    disable_and_halt();
+    check_window_counters(arrived, accepted, dropped, extended, updates);
+    check(updates >= 2, "fewer than two tap updates");
+    check(accepted >= 16, "fewer windows accepted than two epochs of 8");
+    stream_idle();
+  endtask
+
+  // FIR exactness under unit taps, then under adapted taps read back while halted
+  task automatic test_fir();
+    int updates;
+    int updates_later;
+    int arrived;
+    logic [31:0] status;
+    logic [31:0] taps_halted [NUM_TAPS];
+    load_case("channel");
+    power_on();
+    check_fir_random(2000, 70);
+    check_fir_random(1000, 100);
+    read_counter(ADDR_ARRIVED, arrived);
+    check(arrived == 0, "windows arrived while ENABLE was clear");
+
+    configure(0, 2, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+    wait_tap_updates(1, 1.0e6, updates);
+    disable_and_halt();
+    read_taps(updates);
+    expect_model();
+    check_taps("channel taps against the model", tolerance);
+    taps_halted = dut_taps;
+    use_dut_taps();
+    check_fir_random(2500, 70);
+    check_fir_random(1500, 100);
+    read_status(status);
+    check(status == HALTED, $sformatf("STATUS 0x%08h while halted, expected only HALTED", status));
+    read_taps(updates_later);
+    check(updates_later == updates, "TAP_UPDATES moved while halted");
+    check(taps_equal(taps_halted, dut_taps), "taps moved while halted");
+  endtask
+
+  // Convergence on one case with the model's configuration
+  task automatic test_converge(string name, int epoch_len);
+    int updates;
+    load_case(name);
+    power_on();
+    read_taps(updates);
+    expect_unit();
+    check_taps("reset taps", 0.0);
+    configure(0, epoch_len, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+    wait_tap_updates(1, 1.5e6, updates);
+    read_taps(updates);
+    expect_model();
+    check_taps($sformatf("%s taps against the model", name), tolerance);
+    disable_and_halt();
+  endtask
+
+  // Flat transponder: the taps are a unit impulse scaled by 1/(1 + lambda), here within 0.5%
+  // of the centre tap, where the pulse's inversion that the design avoids leaves far more.
+  task automatic test_flat();
+    int centre;
+    int updates;
+    logic [31:0] converged [NUM_TAPS];
+    test_converge("flat", 2);
+    centre = int'(8192.0 / (1.0 + real'(DEFAULT_LAMBDA) / 65536.0));
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      expect_i[k] = (k == CENTRE) ? centre : 0;
+      expect_q[k] = 0;
+    end
+    check_taps("flat taps against a scaled unit impulse", 41.0);
+
+    // One update at STEP 7 toward the large lambda's taps, from a fresh epoch
+    read_taps(updates);
+    converged = dut_taps;
+    write_register(ADDR_LAMBDA, 32'(BIG_LAMBDA));
+    write_register(ADDR_STEP, 32'h7);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_tap_updates(updates + 1, 1.0e6, updates);
+    read_taps(updates);
+    expect_flat_at_big_lambda();
+    step_expectation(converged, 7);
+    check_taps("one update at STEP 7 toward the large lambda", 2.0);
+  endtask
+
+  // Window accounting and epoch extension while the solver is busy
+  task automatic test_windows();
+    int updates;
+    int arrived;
+    int arrived_later;
+    int accepted;
+    int dropped;
+    int extended;
+    int extended_at_start;
+    load_case("flat");
+    power_on();
+    configure(0, 1, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+    wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "the first solve");
+    read_counter(ADDR_EXTENDED, extended_at_start);
+    wait_tap_updates(1, 1.0e6, updates);
+    read_counter(ADDR_EXTENDED, extended);
+    $display("EPOCHS_EXTENDED %0d as the first solve started, %0d after its tap update", extended_at_start, extended);
+    check(extended > extended_at_start, "EPOCHS_EXTENDED did not grow while the solver was busy at EPOCH_LEN 1");
+    disable_and_halt();
+    check_window_counters(arrived, accepted, dropped, extended, updates);
+    check(dropped > 0, "no window dropped with known runs every 256 samples");
+    check(accepted > 1, "too few windows accepted");
+    wait_core(3000);
+    read_counter(ADDR_ARRIVED, arrived_later);
+    check(arrived_later == arrived, "windows arrived while ENABLE was clear");
+  endtask
+
+  // ENABLE cleared during a solve, taps frozen once halted, updates resume when it is set
+  task automatic test_enable();
+    int updates;
+    int arrived_disabled;
+    int arrived;
+    int accepted_at_enable;
+    int accepted;
+    logic [31:0] status;
+    logic [31:0] previous_status;
+    real deadline;
+    load_case("channel");
+    power_on();
+    configure(0, 2, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+
+    // Clear ENABLE just after the first solve starts.
+    read_status(previous_status);
+    deadline = $realtime + 1.0e6;
+    forever begin
+      read_status(status);
+      if ((status & SOLVER_BUSY) != 0 && (previous_status & SOLVER_BUSY) == 0) break;
+      previous_status = status;
+      if ($realtime > deadline) begin
+        fail("no solve started");
+        break;
+      end
+    end
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 100000.0, "HALTED after ENABLE cleared during a solve");
+    read_taps(updates);
+    check(updates == 0, "the cancelled solve still updated the taps");
+    expect_unit();
+    check_taps("taps after a cancelled solve", 0.0);
+    read_counter(ADDR_ARRIVED, arrived_disabled);
+    read_status(status);
+    check(status == HALTED, $sformatf("STATUS 0x%08h while halted, expected only HALTED", status));
+
+    // Longer than a solve, with known runs arriving all the time
+    wait_core(14000);
+    read_status(status);
+    check(status == HALTED, $sformatf("STATUS 0x%08h after a long halt, expected only HALTED", status));
+    read_taps(updates);
+    check(updates == 0, "TAP_UPDATES moved while halted");
+    check_taps("taps after a long halt", 0.0);
+    read_counter(ADDR_ARRIVED, arrived);
+    check(arrived == arrived_disabled, "windows arrived while ENABLE was clear");
+
+    // Setting ENABLE starts a fresh epoch of EPOCH_LEN windows.
+    read_counter(ADDR_ACCEPTED, accepted_at_enable);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(HALTED, 32'h0, 20000.0, "HALTED low after ENABLE set");
+    deadline = $realtime + 1.0e6;
+    forever begin
+      read_counter(ADDR_TAP_UPDATES, updates);
+      read_counter(ADDR_ACCEPTED, accepted);
+      if (updates > 0) break;
+      if ($realtime > deadline) begin
+        fail("tap updates did not resume after ENABLE was set");
+        break;
+      end
+    end
+    check(accepted >= accepted_at_enable + 2, $sformatf("tap update after %0d windows of a fresh epoch of 2", accepted - accepted_at_enable));
+    read_counter(ADDR_ARRIVED, arrived);
+    check(arrived > arrived_disabled, "no window arrived after ENABLE was set");
+    read_taps(updates);
+    expect_model();
+    check_taps("channel taps after ENABLE was set again", tolerance);
+  endtask
+
+  // Core reset alone in mid-traffic
+
+  task automatic core_reset_cycle(bit read_waiting, int updates_before, bit check_update);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int updates;
+    int counter;
+
+    // A core-backed read waiting when the reset starts ends with PSLVERR or the value held before.
+    if (read_waiting) begin
+      fork
+        begin
+          wait_pclk(3);
+          rst_core_n = 1'b0;
+          monitor_blank = 1'b1;
+        end
+      join_none
+      apb_transfer(1'b0, ADDR_TAP_UPDATES, 32'h0, 4'h0, 1'b0, data, error, waits);
+      if (!error) check(int'(data) == updates_before || int'(data) == updates_before + 1,
+                        $sformatf("a read waiting across the core reset returned 0x%08h", data));
+      wait_pclk(2);
+    end else begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      monitor_blank = 1'b1;
+      wait_pclk(5);
+    end
+
+    // During the reset
+    expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS read during the core reset");
+    expect_error(1'b0, ADDR_TAP_UPDATES, 32'h0, "TAP_UPDATES read during the core reset");
+    expect_error(1'b0, ADDR_TAP + 12'(4 * CENTRE), 32'h0, "TAP[8] read during the core reset");
+    expect_register(ADDR_CTRL, 32'h1, "CTRL during the core reset");
+    expect_register(ADDR_STEP, 32'h0, "STEP during the core reset");
+    expect_register(ADDR_EPOCH_LEN, 32'h1, "EPOCH_LEN during the core reset");
+    expect_register(ADDR_LAMBDA, 32'(BIG_LAMBDA), "LAMBDA during the core reset");
+    expect_register(ADDR_INFO, 32'(NUM_TAPS), "INFO during the core reset");
+    wait_pclk(10);
+
+    // Release with an access in the first pclk cycle after it.
+    @(negedge pclk);
+    rst_core_n = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = ADDR_TAP + 12'(4 * CENTRE);
+    pstrb = 4'b0000;
+    fork
+      pause_after_core_reset();
+    join_none
+    @(negedge pclk);
+    penable = 1'b1;
+    apb_complete("read in the first pclk cycle after the core reset", APB_TIMEOUT, data, error, waits);
+    if (!error) check(data == 32'(UNIT_TAP), $sformatf("TAP[8] read at the core reset's end returned 0x%08h", data));
+
+    // After the reset, with the stream paused: cleared counters, unit taps, registers kept.
+    wait_core_readable(5000.0);
+    read_counter(ADDR_ARRIVED, counter);
+    check(counter == 0, "WINDOWS_ARRIVED not cleared by the core reset");
+    read_counter(ADDR_ACCEPTED, counter);
+    check(counter == 0, "WINDOWS_ACCEPTED not cleared by the core reset");
+    read_counter(ADDR_DROPPED, counter);
+    check(counter == 0, "WINDOWS_DROPPED not cleared by the core reset");
+    read_counter(ADDR_EXTENDED, counter);
+    check(counter == 0, "EPOCHS_EXTENDED not cleared by the core reset");
+    read_taps(updates);
+    check(updates == 0, "TAP_UPDATES not cleared by the core reset");
+    expect_unit();
+    check_taps("taps after the core reset", 0.0);
+    expect_register(ADDR_CTRL, 32'h1, "CTRL after the core reset");
+    expect_register(ADDR_LAMBDA, 32'(BIG_LAMBDA), "LAMBDA after the core reset");
+    wait (!monitor_blank);
+    source = SOURCE_CASE;
+
+    // Unit taps on the stream, well before the first update can happen
+    fir_check = 1'b1;
+    wait_core(2000);
+    fir_check = 1'b0;
+
+    // The core runs on the programmed configuration again.
+    wait_status(HALTED, 32'h0, 20000.0, "HALTED low with the programmed ENABLE after the core reset");
+    if (check_update) begin
+      wait_tap_updates(1, 1.0e6, updates);
+      read_taps(updates);
+      expect_flat_at_big_lambda();
+      check_taps("first update after the core reset (STEP 0, large lambda)", tolerance + 2.0);
+    end else begin
+      wait_accepted(1, 100000.0, counter);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int updates;
+    load_case("flat");
+    power_on();
+    stream_case();
+
+    // Five writes, an odd count, then a reset during the first solve.
+    write_register(ADDR_LAMBDA, 32'h1234);
+    write_register(ADDR_EPOCH_LEN, 32'h1);
+    write_register(ADDR_LAMBDA, 32'(BIG_LAMBDA));
+    write_register(ADDR_STEP, 32'h0);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "a solve in progress");
+    core_reset_cycle(1'b0, 0, 1'b1);
+
+    // One more write, an even count, and a reset with a core-backed read waiting.
+    write_register(ADDR_STEP, 32'h0);
+    read_counter(ADDR_TAP_UPDATES, updates);
+    core_reset_cycle(1'b1, updates, 1'b0);
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic apb_reset_cycle(bit core_backed_first, int updates_before, logic [31:0] expected_taps [NUM_TAPS]);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int updates;
+    int arrived;
+    int arrived_later;
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(8);
+
+    // The first access after the release completes normally.
+    @(negedge pclk);
+    presetn = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = core_backed_first ? ADDR_STATUS : ADDR_CTRL;
+    pstrb = 4'b0000;
+    @(negedge pclk);
+    penable = 1'b1;
+    apb_complete("access in the first pclk cycle after presetn", APB_TIMEOUT, data, error, waits);
+    check(!error, "access in the first pclk cycle after presetn ended with PSLVERR");
+    if (!core_backed_first) check(data == 32'h0, $sformatf("CTRL read 0x%08h right after presetn", data));
+    else check((data & ~32'h7) == 0, $sformatf("STATUS read 0x%08h right after presetn", data));
+
+    // Registers are back at their defaults and the core takes them.
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after presetn");
+    expect_register(ADDR_STEP, 32'h2, "STEP after presetn");
+    expect_register(ADDR_EPOCH_LEN, 32'h8, "EPOCH_LEN after presetn");
+    expect_register(ADDR_LAMBDA, 32'(DEFAULT_LAMBDA), "LAMBDA after presetn");
+    expect_register(ADDR_INFO, 32'(NUM_TAPS), "INFO after presetn");
+    wait_status(HALTED, HALTED, 100000.0, "HALTED after presetn cleared ENABLE");
+    read_taps(updates);
+    check(updates >= updates_before, "TAP_UPDATES cleared by presetn alone");
+    if (updates == updates_before) check(taps_equal(expected_taps, dut_taps), "taps changed by presetn alone");
+    read_counter(ADDR_ARRIVED, arrived);
+    check(arrived > 0, "WINDOWS_ARRIVED cleared by presetn alone");
+    wait_core(3000);
+    read_counter(ADDR_ARRIVED, arrived_later);
+    check(arrived_later == arrived, "windows still arrive after presetn cleared ENABLE");
+  endtask
+
+  task automatic test_apb_reset();
+    int updates;
+    logic [31:0] taps_earlier [NUM_TAPS];
+    load_case("flat");
+    power_on();
+    stream_case();
+
+    // Four writes, an even count, then presetn right after a tap update.
+    configure(0, 1, BIG_LAMBDA, 1'b1);
+    wait_tap_updates(1, 1.0e6, updates);
+    read_taps(updates);
+    expect_flat_at_big_lambda();
+    check_taps("flat taps at the large lambda", tolerance + 2.0);
+    apb_reset_cycle(1'b0, updates, dut_taps);
+
+    // Three writes, an odd count. STEP and lambda stay at the defaults that presetn gave the core.
+    taps_earlier = dut_taps;
+    write_register(ADDR_EPOCH_LEN, 32'h1);
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_tap_updates(updates + 1, 1.0e6, updates);
+    read_taps(updates);
+    expect_step_from(taps_earlier, 2);
+    check_taps("first update on the default STEP and lambda", tolerance / 4.0 + 2.0);
+    apb_reset_cycle(1'b1, updates, dut_taps);
+  endtask
+
+  // Transfers that start with psel and penable already high when presetn is released
+  task automatic unannounced_transfer(bit write, logic [11:0] address, logic [31:0] data, bit during_reset,
+                                      bit check_value, logic [31:0] expected);
+    int waits;
+    logic [31:0] read_data;
+    bit error;
+    @(negedge pclk);
+    if (!during_reset) presetn = 1'b1;
+    psel = 1'b1;
+    penable = 1'b1;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    pstrb = write ? 4'b1111 : 4'b0000;
+    if (during_reset) begin
+      wait_pclk(3);
+      presetn = 1'b1;
+    end
+    apb_complete("transfer begun with psel and penable high at the release of presetn", 40, read_data, error, waits);
+    check(!error, "transfer begun in the first cycle after presetn ended with PSLVERR");
+    if (!write && check_value) check(read_data == expected, $sformatf("read 0x%08h right after presetn, expected 0x%08h", read_data, expected));
+  endtask
+
+  task automatic test_apb_start();
+    load_case("flat");
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    monitor_blank = 1'b1;
+    wait_core(2);
+    monitor_armed = 1'b1;
+    wait_pclk(4);
+    apb_monitor = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+
+    // Power-on release with a read already in its access phase
+    unannounced_transfer(1'b0, ADDR_INFO, 32'h0, 1'b0, 1'b1, 32'(NUM_TAPS));
+    expect_register(ADDR_LAMBDA, 32'(DEFAULT_LAMBDA), "LAMBDA after the first transfer");
+    wait_core_readable(5000.0);
+    set_unit_taps();
+    monitor_blank = 1'b0;
+    stream_case();
+    configure(0, 1, DEFAULT_LAMBDA, 1'b1);
+    wait_core(1000);
+
+    // Mid-traffic resets, a write started while still in reset
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(3);
+    unannounced_transfer(1'b1, ADDR_LAMBDA, 32'h1234, 1'b1, 1'b0, 32'h0);
+    expect_register(ADDR_LAMBDA, 32'h1234, "LAMBDA written by a transfer begun during presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(5);
+    unannounced_transfer(1'b1, ADDR_CTRL, 32'h1, 1'b0, 1'b0, 32'h0);
+    expect_register(ADDR_CTRL, 32'h1, "CTRL written in the first cycle after presetn");
+    wait_status(HALTED, 32'h0, 100000.0, "HALTED low once ENABLE was written after presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(5);
+    unannounced_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b0, 1'b0, 32'h0);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after the last presetn");
+    wait_status(HALTED, HALTED, 200000.0, "HALTED after presetn cleared ENABLE");
+  endtask
+
+  // Register file
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] address;
+    logic [11:0] mapped [NUM_TAPS + 11];
+    int count;
+    bit is_mapped;
+    power_on();
+
+    // Reset values
+    expect_register(ADDR_CTRL, 32'h0, "CTRL reset value");
+    expect_register(ADDR_STEP, 32'h2, "STEP reset value");
+    expect_register(ADDR_EPOCH_LEN, 32'h8, "EPOCH_LEN reset value");
+    expect_register(ADDR_LAMBDA, 32'(DEFAULT_LAMBDA), "LAMBDA reset value");
+    expect_register(ADDR_STATUS, HALTED, "STATUS reset value");
+    expect_register(ADDR_ARRIVED, 32'h0, "WINDOWS_ARRIVED reset value");
+    expect_register(ADDR_ACCEPTED, 32'h0, "WINDOWS_ACCEPTED reset value");
+    expect_register(ADDR_DROPPED, 32'h0, "WINDOWS_DROPPED reset value");
+    expect_register(ADDR_EXTENDED, 32'h0, "EPOCHS_EXTENDED reset value");
+    expect_register(ADDR_TAP_UPDATES, 32'h0, "TAP_UPDATES reset value");
+    expect_register(ADDR_INFO, 32'(NUM_TAPS), "INFO");
+    for (int k = 0; k < NUM_TAPS; k++)
+      expect_register(ADDR_TAP + 12'(4 * k), (k == CENTRE) ? 32'(UNIT_TAP) : 32'h0, $sformatf("TAP[%0d] reset value", k));
+
+    // Fields take all ones and ignore the rest
+    write_register(ADDR_STEP, 32'hFFFF_FFFF);
+    expect_register(ADDR_STEP, 32'hF, "STEP written with all ones");
+    write_register(ADDR_LAMBDA, 32'hFFFF_FFFF);
+    expect_register(ADDR_LAMBDA, 32'hFFFF, "LAMBDA written with all ones");
+    write_register(ADDR_EPOCH_LEN, 32'h0000_07FF);
+    expect_register(ADDR_EPOCH_LEN, 32'd1024, "EPOCH_LEN written with 2047");
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after writes elsewhere");
+    write_register(ADDR_STEP, 32'h5);
+    expect_register(ADDR_STEP, 32'h5, "STEP written with 5");
+    write_register(ADDR_STEP, 32'hA);
+    expect_register(ADDR_STEP, 32'hA, "STEP written with 10");
+    write_register(ADDR_LAMBDA, 32'h5A5A);
+    expect_register(ADDR_LAMBDA, 32'h5A5A, "LAMBDA written with 0x5A5A");
+    write_register(ADDR_LAMBDA, 32'hA5A5);
+    expect_register(ADDR_LAMBDA, 32'hA5A5, "LAMBDA written with 0xA5A5");
+
+    // EPOCH_LEN clamping
+    write_register(ADDR_EPOCH_LEN, 32'd0);
+    expect_register(ADDR_EPOCH_LEN, 32'd1, "EPOCH_LEN written with 0");
+    write_register(ADDR_EPOCH_LEN, 32'd1025);
+    expect_register(ADDR_EPOCH_LEN, 32'd1024, "EPOCH_LEN written with 1025");
+    write_register(ADDR_EPOCH_LEN, 32'd1024);
+    expect_register(ADDR_EPOCH_LEN, 32'd1024, "EPOCH_LEN written with 1024");
+    write_register(ADDR_EPOCH_LEN, 32'd1023);
+    expect_register(ADDR_EPOCH_LEN, 32'd1023, "EPOCH_LEN written with 1023");
+    write_register(ADDR_EPOCH_LEN, 32'd1);
+    expect_register(ADDR_EPOCH_LEN, 32'd1, "EPOCH_LEN written with 1");
+    write_register(ADDR_EPOCH_LEN, 32'd682);
+    expect_register(ADDR_EPOCH_LEN, 32'd682, "EPOCH_LEN written with 682");
+    write_register(ADDR_EPOCH_LEN, 32'd341);
+    expect_register(ADDR_EPOCH_LEN, 32'd341, "EPOCH_LEN written with 341");
+
+    // Byte strobes
+    write_register(ADDR_LAMBDA, 32'h0);
+    write_strobed(ADDR_LAMBDA, 32'hFFFF_FFFF, 4'b0001);
+    expect_register(ADDR_LAMBDA, 32'h00FF, "LAMBDA after a write of byte 0");
+    write_strobed(ADDR_LAMBDA, 32'h0000_1200, 4'b0010);
+    expect_register(ADDR_LAMBDA, 32'h12FF, "LAMBDA after a write of byte 1");
+    write_strobed(ADDR_LAMBDA, 32'hFFFF_0000, 4'b1100);
+    expect_register(ADDR_LAMBDA, 32'h12FF, "LAMBDA after a write of bytes 2 and 3");
+    write_strobed(ADDR_LAMBDA, 32'h0000_0000, 4'b0000);
+    expect_register(ADDR_LAMBDA, 32'h12FF, "LAMBDA after a write with no strobe");
+    write_strobed(ADDR_STEP, 32'h0000_0707, 4'b0010);
+    expect_register(ADDR_STEP, 32'hA, "STEP after a write of byte 1");
+    write_strobed(ADDR_CTRL, 32'hFFFF_FFFF, 4'b1110);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after a write of bytes 1 to 3");
+    write_register(ADDR_EPOCH_LEN, 32'd3);
+    write_strobed(ADDR_EPOCH_LEN, 32'h0000_00FF, 4'b0001);
+    expect_register(ADDR_EPOCH_LEN, 32'd255, "EPOCH_LEN after a write of byte 0");
+    write_strobed(ADDR_EPOCH_LEN, 32'h0000_0200, 4'b0010);
+    expect_register(ADDR_EPOCH_LEN, 32'h2FF, "EPOCH_LEN after a write of byte 1");
+    write_strobed(ADDR_EPOCH_LEN, 32'h0000_0400, 4'b0010);
+    expect_register(ADDR_EPOCH_LEN, 32'd1024, "EPOCH_LEN after a write of byte 1 past 1024");
+
+    // Errors change nothing
+    write_register(ADDR_STEP, 32'h3);
+    write_register(ADDR_EPOCH_LEN, 32'd5);
+    write_register(ADDR_LAMBDA, 32'h0321);
+    expect_error(1'b1, ADDR_CTRL + 12'h1, 32'hFFFF_FFFF, "misaligned write");
+    expect_error(1'b1, ADDR_STEP + 12'h2, 32'hFFFF_FFFF, "misaligned write");
+    expect_error(1'b1, ADDR_LAMBDA + 12'h3, 32'hFFFF_FFFF, "misaligned write");
+    expect_error(1'b0, ADDR_CTRL + 12'h1, 32'h0, "misaligned read");
+    expect_error(1'b0, ADDR_STATUS + 12'h2, 32'h0, "misaligned read");
+    expect_error(1'b0, ADDR_TAP + 12'h3, 32'h0, "misaligned read");
+    expect_error(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_ARRIVED, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_ACCEPTED, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_DROPPED, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_EXTENDED, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_TAP_UPDATES, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_INFO, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_TAP, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, ADDR_TAP + 12'(4 * CENTRE), 32'h0, "read-only write");
+    expect_error(1'b1, ADDR_TAP + 12'h3C, 32'hFFFF_FFFF, "read-only write");
+    expect_error(1'b1, 12'h02C, 32'hFFFF_FFFF, "unmapped write");
+    expect_error(1'b1, 12'h800, 32'hFFFF_FFFF, "unmapped write");
+    expect_error(1'b1, 12'h140, 32'hFFFF_FFFF, "unmapped write");
+
+    // Every single-bit alias of a mapped address above bit 1 is unmapped or another register.
+    for (int k = 0; k < 11; k++) mapped[k] = 12'(4 * k);
+    for (int k = 0; k < NUM_TAPS; k++) mapped[11 + k] = ADDR_TAP + 12'(4 * k);
+    count = 11 + NUM_TAPS;
+    for (int m = 0; m < count; m++) begin
+      for (int b = 2; b < 12; b++) begin
+        address = mapped[m] ^ (12'h1 << b);
+        is_mapped = 1'b0;
+        for (int n = 0; n < count; n++) if (mapped[n] == address) is_mapped = 1'b1;
+        if (!is_mapped) begin
+          expect_error(1'b0, address, 32'h0, "unmapped read");
+          if (m < 4) expect_error(1'b1, address, 32'hFFFF_FFFF, "unmapped write");
+        end
+      end
+    end
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after failed writes");
+    expect_register(ADDR_STEP, 32'h3, "STEP after failed writes");
+    expect_register(ADDR_EPOCH_LEN, 32'd5, "EPOCH_LEN after failed writes");
+    expect_register(ADDR_LAMBDA, 32'h0321, "LAMBDA after failed writes");
+    expect_register(ADDR_STATUS, HALTED, "STATUS after failed writes");
+    expect_register(ADDR_TAP_UPDATES, 32'h0, "TAP_UPDATES after failed writes");
+    for (int k = 0; k < NUM_TAPS; k++)
+      expect_register(ADDR_TAP + 12'(4 * k), (k == CENTRE) ? 32'(UNIT_TAP) : 32'h0, $sformatf("TAP[%0d] after failed writes", k));
+
+    // ENABLE reaches the core, and the last of quick writes wins.
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(HALTED, 32'h0, 10000.0, "HALTED low after ENABLE set");
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 10000.0, "HALTED after ENABLE cleared");
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(HALTED, 32'h0, 10000.0, "HALTED low after quick writes ending with ENABLE set");
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 10000.0, "HALTED after quick writes ending with ENABLE clear");
+    wait_core(500);
+    expect_register(ADDR_STATUS, HALTED, "STATUS settled with ENABLE clear");
+
+    // The FIR under unit taps, with no window possible while disabled
+    check_fir_random(2000, 80);
+    expect_register(ADDR_ARRIVED, 32'h0, "WINDOWS_ARRIVED after known symbols while disabled");
+  endtask
+
+  // A write to EPOCH_LEN mid-epoch restarts the open epoch
+  task automatic test_epoch_restart();
+    localparam int LENGTH = 5;
+    int accepted;
+    int accepted_at_write;
+    int updates;
+    logic [31:0] status;
+    real deadline;
+    load_case("workload");
+    power_on();
+    configure(0, LENGTH, DEFAULT_LAMBDA, 1'b1);
+    stream_case();
+
+    // No solve in the first four windows of an epoch of five
+    deadline = $realtime + 1.0e6;
+    forever begin
+      read_status(status);
+      read_counter(ADDR_TAP_UPDATES, updates);
+      read_counter(ADDR_ACCEPTED, accepted);
+      if ((status & SOLVER_BUSY) != 0 || updates > 0) fail($sformatf("solver started after %0d windows of an epoch of %0d", accepted, LENGTH));
+      if (accepted >= 4) break;
+      if ($realtime > deadline) begin
+        fail("too few windows accepted");
+        break;
+      end
+    end
+    accepted_at_write = accepted;
+    write_register(ADDR_EPOCH_LEN, 32'(LENGTH));
+
+    // At most two windows accepted before the write can still start their pass, so the
+    // restarted epoch cannot close before window accepted_at_write + LENGTH - 2. Without
+    // the restart it would close after window LENGTH.
+    deadline = $realtime + 1.0e6;
+    forever begin
+      read_status(status);
+      read_counter(ADDR_TAP_UPDATES, updates);
+      read_counter(ADDR_ACCEPTED, accepted);
+      if ((status & SOLVER_BUSY) != 0 || updates > 0) break;
+      if ($realtime > deadline) begin
+        fail("no solve after the restarted epoch");
+        break;
+      end
+    end
+    $display("EPOCH_LEN written after %0d windows; the solver started after %0d", accepted_at_write, accepted);
+    check(accepted >= accepted_at_write + LENGTH - 2, "the epoch was not restarted by the write to EPOCH_LEN");
+  endtask
+
+  //---------------------------------------------------------------------------------------------
+  // Main
+  //---------------------------------------------------------------------------------------------
+
+  real watchdog_ns = 0.0;
+
+  initial begin
+    set_unit_taps();
+    clear_history();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    case (test_name)
+      "workload": watchdog_ns = 2.0e6;
+      "fir", "offset", "windows", "flat", "enable", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
+      "apbstart", "registers": watchdog_ns = 0.3e6;
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_bench();
+      end
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    join_none
+    $display("test %s, clk_core period %0.3f ns", test_name, core_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "fir": test_fir();
+      "offset": test_converge("offset", 4);
+      "flat": test_flat();
+      "windows": test_windows();
+      "enable": test_enable();
+      "corereset": test_core_reset();
+      "apbreset": test_apb_reset();
+      "apbstart": test_apb_start();
+      "registers": test_registers();
+      "epochlen": test_epoch_restart();
+      default: ;
+    endcase
+    wait_core(20);
+    finish_bench();
+  end
+
+endmodule
