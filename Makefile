@@ -1,0 +1,81 @@
+# rumilly_eq: synthesis with ORFS, then the team's own OpenROAD stages.
+# Each stage runs again only when the content of its inputs changes.
+
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+FLOW_DIR := $(CURDIR)/flow
+NUM_CORES := 8
+
+include flow/config.mk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+export FLOW_DIR FLOW_VARIANT WORK_HOME NUM_CORES
+export RESULTS_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+export REPORTS_DIR := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+LOG_DIR := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/stamps
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place check early clean FORCE
+synth: $(RESULTS_DIR)/1_synth.odb
+floorplan: $(RESULTS_DIR)/2_2_pdn.odb
+place: $(RESULTS_DIR)/3_place.odb
+check: $(REPORTS_DIR)/plan_check.passed
+
+# Input stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they differ, so a touched but unchanged file starts nothing.
+.SECONDEXPANSION:
+$(STAMP_DIR)/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SDC_FILES = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))rumilly_eq_common.sdc)
+INPUTS_synth = $(VERILOG_FILES) flow/config.mk
+INPUTS_floorplan = $(RESULTS_DIR)/1_synth.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl floorplan.tcl macros.tcl pins.tcl pin_order.tcl)
+INPUTS_pdn = $(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILES) $(addprefix flow/,load.tcl pdn.tcl)
+INPUTS_place = $(RESULTS_DIR)/2_2_pdn.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl place.tcl)
+INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl density.tcl cell_count.tcl)
+
+# Synthesis
+# ORFS compares file times only, so its results are removed first. It reads a
+# copy of the SDC from its results folder, where the SDC's own relative source
+# would fail, so it is given a file that sources ours.
+SYNTH_SDC := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/synth.sdc
+$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha
+	rm -f $(RESULTS_DIR)/1_*
+	echo "source $(abspath $(SDC_FILE))" > $(SYNTH_SDC)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk SDC_FILE=$(SYNTH_SDC) synth
+
+# Own stages
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
+
+$(RESULTS_DIR)/2_2_pdn.odb: $(STAMP_DIR)/pdn.sha
+	$(OPENROAD) -log $(LOG_DIR)/2_2_pdn.log flow/pdn.tcl
+
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
+	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
+
+# Plan check, density by region and cell counts
+# The reports are written whether the check passes or not, so the target is a
+# mark left only by a pass.
+$(REPORTS_DIR)/plan_check.passed: $(STAMP_DIR)/check.sha
+	rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/cell_count.log flow/cell_count.tcl
+	$(OPENROAD) -log $(LOG_DIR)/density.log flow/density.tcl
+	$(OPENROAD) -log $(LOG_DIR)/plan_check.log flow/check_plan.tcl
+	touch $@
+
+# Constraints and taps on the placed database
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --early $< --out build/signoff-early
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early
+
+FORCE:

@@ -1,0 +1,155 @@
+# Placement: global placement, ties, repair, a legal detailed placement and
+# timing at the slow corner.
+
+set input_db 2_2_pdn.odb
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/plan.tcl
+set block [ord::get_db_block]
+
+# Global placement
+global_placement -density 0.60 -routability_driven -timing_driven
+
+# Ties
+# Synthesis leaves one tie cell for each constant, and the resizer's own
+# repair gives every load a tie of its own. Instead the loads are shared out in
+# groups of neighbours, at most eight to a tie (the Liberty fanout limit), and
+# each tie is put in the middle of its group. Ports stay on the first tie.
+proc share_ties { master_name port_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set tile [dbu 40]
+  set count 0
+  foreach tie [$block getInsts] {
+    if { [$tie getMaster] != $master } {
+      continue
+    }
+    set net [[$tie findITerm $port_name] getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+      if { [$term getInst] != $tie } {
+        lassign [$term getAvgXY] found x y
+        set row [expr { $y / $tile }]
+        set column [expr { $row % 2 ? -($x / $tile) : $x / $tile }]
+        lappend loads [list $row $column $x $term]
+      }
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $loads]]]
+    set first [expr { max(0, 8 - [llength [$net getBTerms]]) }]
+    set groups [list [lrange $loads 0 [expr { $first - 1 }]]]
+    for { set i $first } { $i < [llength $loads] } { incr i 8 } {
+      lappend groups [lrange $loads $i [expr { $i + 7 }]]
+    }
+
+    foreach group $groups {
+      if { $group == [lindex $groups 0] } {
+        set group_tie $tie
+      } else {
+        incr count
+        set group_tie [odb::dbInst_create $block $master "[$tie getName]_share_$count"]
+        set group_net [odb::dbNet_create $block "[$net getName]_share_$count"]
+        [$group_tie findITerm $port_name] connect $group_net
+        foreach load $group {
+          set term [lindex $load 3]
+          $term disconnect
+          $term connect $group_net
+        }
+      }
+      if { [llength $group] > 0 } {
+        set x 0
+        set y 0
+        foreach load $group {
+          lassign [[lindex $load 3] getAvgXY] found load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        $group_tie setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+        $group_tie setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "Ties: $count added for $master_name"
+}
+
+share_ties sg13g2_tielo L_LO
+share_ties sg13g2_tiehi L_HI
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legal placement
+# The detailed placer treats every blockage as hard and would empty the
+# pin-edge strips and ECO areas, which the global placer filled only to their
+# densities. Those blockages are set aside while it runs and the placement
+# is checked, and then restored for the later stages.
+set partial {}
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    set box [$blockage getBBox]
+    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+
+# Setup repair
+# Sizing, pin swaps and cloning only, on the legal placement. With buffering
+# allowed, repair strung 28 rebuffer cells in series on a solver path and left
+# it 0.5 ns worse.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
+detailed_placement
+
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if { [regexp {violation|\[ERROR} $log] } {
+  error "the placement is not legal"
+}
+set problems [macro_problems]
+if { [llength $problems] > 0 } {
+  error "illegal macros:\n[join $problems \n]"
+}
+foreach saved $partial {
+  lassign $saved x0 y0 x1 y1 density
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $density
+}
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 40 -sort_by_slack -format end > $report
+report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack \
+  -fields {slew capacitance fanout} -format full_clock_expanded >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack >> $report
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# Every endpoint constrained
+# Until the chains are stitched, the scan inputs of the scan flops are left
+# open. Those are the only endpoints allowed to go unconstrained.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set log [utl::teeStringEnd]
+set open_scan 0
+set faults {}
+foreach line [split $log \n] {
+  if { [regexp {^\s+(\S+)/(SCD|SCE)$} $line -> inst_name pin_name] } {
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+    if { $inst != "NULL" && [[$inst findITerm $pin_name] getNet] == "NULL" } {
+      incr open_scan
+      continue
+    }
+  }
+  if { ![regexp {^Warning: There are \d+ unconstrained endpoints\.$|^\s*$} $line] } {
+    lappend faults $line
+  }
+}
+puts "Unconstrained scan inputs left for stitching: $open_scan"
+if { [llength $faults] > 0 } {
+  error "the timing setup is incomplete:\n[join $faults \n]"
+}
+
+write_db $::env(RESULTS_DIR)/3_place.odb
