@@ -316,9 +316,11 @@ module eq_fir #(
     logic [15:0] tap_i;
     logic [15:0] tap_q;
 
+    // The gate is open during reset, so the taps take their reset value at a
+    // clock edge even when the reset never had a falling edge (power-up).
     eq_clock_gate u_shadow_gate (
       .clk        (clk),
-      .enable     (load_valid && load_index == 5'(t)),
+      .enable     ((load_valid && load_index == 5'(t)) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (shadow_clk)
     );
@@ -342,9 +344,10 @@ module eq_fir #(
   logic [NUM_TAPS-1:0][15:0] active_i;
   logic [NUM_TAPS-1:0][15:0] active_q;
 
+  // Open during reset, as for the shadow taps
   eq_clock_gate u_active_gate (
     .clk        (clk),
-    .enable     (swap_now),
+    .enable     (swap_now || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (active_clk)
   );

@@ -6,7 +6,7 @@
 // each new solution. The APB registers on pclk reach the core through the
 // crossings in eq_apb_regs.
 module rumilly_eq #(
-  parameter int NUM_TAPS = 16
+  parameter int NUM_TAPS = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

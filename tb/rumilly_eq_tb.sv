@@ -1,7 +1,7 @@
 // Self-checking testbench of rumilly_eq, one scenario a run (+test=NAME).
 module rumilly_eq_tb;
 
-  localparam int NUM_TAPS = 16;
+  localparam int NUM_TAPS = 12;
   localparam int CENTRE = NUM_TAPS / 2;
   localparam int CASE_DEPTH = 1 << 16;
   localparam int APB_TIMEOUT = 400;

@@ -34,14 +34,16 @@ def test_case_files_have_the_fixed_format(generated, name):
     sym = [int(line, 16) >> 23 & 1 for line in valid]
     assert sym[0::2] == [1] * len(sym[0::2]) and not any(sym[1::2])
     taps = data_lines(generated / f"{name}.taps.hex")
-    assert len(taps) == 16 and all(len(line) == 8 for line in taps)
+    assert len(taps) == cases.NUM_TAPS and all(len(line) == 8 for line in taps)
     assert int(data_lines(generated / f"{name}.tolerance")[0]) > 0
 
 
 def test_flat_case_is_a_scaled_unit_impulse(generated):
     taps = [int(line, 16) for line in data_lines(generated / "flat.taps.hex")]
     real = [(word & 0xFFFF) - ((word & 0x8000) << 1) for word in taps]
-    assert abs(real[8] - 8111) <= 8 and max(abs(value) for value in real[:8] + real[9:]) <= 8
+    centre = cases.NUM_TAPS // 2
+    assert abs(real[centre] - 8111) <= 8
+    assert max(abs(value) for value in real[:centre] + real[centre + 1:]) <= 8
 
 
 @pytest.mark.parametrize("name", NAMES)
