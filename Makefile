@@ -16,9 +16,10 @@ export REPORTS_DIR := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW
 LOG_DIR := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/stamps
 
+PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place check early clean FORCE
+.PHONY: synth floorplan place check early picture test ci clean FORCE
 synth: $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -75,7 +76,22 @@ $(REPORTS_DIR)/plan_check.passed: $(STAMP_DIR)/check.sha
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --early $< --out build/signoff-early
 
+# Layout picture of the placed design, committed as doc/placed.png
+PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+picture: doc/placed.png
+doc/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.py flow/write_def.tcl
+	PICTURE_STAGE=3_place $(OPENROAD) -log $(LOG_DIR)/picture.log flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py $(RESULTS_DIR)/3_place.def $@ $(PICTURE_LEFS)
+
+# Model tests and the sign-off command's function checks
+test:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
+
+# Everything that runs on every landing
+ci: test check early
+
 clean:
-	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function
 
 FORCE:

@@ -551,7 +551,8 @@ eq_fir (parameter NUM_TAPS)
   in_valid, in_sym, in_i[9:0], in_q[9:0] (the registered sample bus);
   load_valid, load_index[4:0], load_i[15:0], load_q[15:0] (shadow tap
   load); swap_request (pulse); out swap_done (pulse); out sym_valid,
-  sym_i[11:0], sym_q[11:0] (registered, to the pins).
+  sym_i[11:0], sym_q[11:0] (registered, to the pins); scan_en (test
+  enable of the tap banks' clock gates).
 
 eq_tap_loop (parameter NUM_TAPS)
   target_valid, target_index[4:0], target_i[15:0], target_q[15:0]
@@ -566,7 +567,7 @@ eq_capture
   sample bus); enable; flush (level, abandons the filling window and frees
   both buffers); out window_arrived, window_accepted, window_dropped
   (pulses); out ready[1:0] (buffer holds a window and its phasor);
-  release[1:0] (pulse); read_valid, read_buffer, read_reference,
+  release_buffer[1:0] (pulse); read_valid, read_buffer, read_reference,
   read_address_a[7:0], read_address_b[7:0]; out read_data_valid,
   read_a_re[15:0], read_a_im[15:0], read_b_re[15:0], read_b_im[15:0]
   (two cycles after read_valid); out busy (filling or CORDIC running);
@@ -608,8 +609,9 @@ eq_sched
   cfg_restart (pulse); butterfly arbitration between eq_fft and eq_solver
   (requests, grants, and the multiplexed butterfly input bus); pass_start,
   pass_done; accumulator idle; out bank, first_window; out solver_start,
-  solver_lambda, solver_step; solver busy and done; tap loop busy and
-  update_done; capture pulses and busy; out flush and cancel; out
+  solver_lambda, solver_step; solver busy; tap loop busy and
+  update_done; capture pulses, ready and busy; eq_fft busy; out flush and
+  cancel; out
   status_halted, status_solver_busy, status_window_pending, and the 16-bit
   counters windows_arrived, windows_accepted, windows_dropped,
   epochs_extended and tap_updates.

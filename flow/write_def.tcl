@@ -1,0 +1,3 @@
+# DEF of a stage's database, for the layout picture
+read_db $::env(RESULTS_DIR)/$::env(PICTURE_STAGE).odb
+write_def $::env(RESULTS_DIR)/$::env(PICTURE_STAGE).def

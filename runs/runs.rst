@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
+and the limits' uncertainty, on ideal clocks before the tree is built. Area is
+standard-cell area without fill, over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - :doc:`place-01-taps16`
+     - 45981a6
+     - global placement
+     - -0.24
+     - -0.62
+     - -0.72 (not repaired)
+     - not run
+     - not run
+     - 73,411
+     - 1,000,357
+   * - :doc:`place-02-taps12`
+     - 8307b6e
+     - global placement
+     - -0.10
+     - -0.25
+     - -0.70 (not repaired)
+     - not run
+     - not run
+     - 63,541
+     - 874,978
