@@ -27,8 +27,8 @@ Findings of the first review
      - serious
      - Capture sums r = Σ y·x* while filling, a CORDIC makes a unit phasor,
        and the reference is rotated by it at FFT stage 0.
-     - model test of the offset case; bench run ``test=offset``
-     - open
+     - model test ``test_offset``; bench run ``test=offset``
+     - pass: taps within 4 LSB of the model (8 allowed), commit 8307b6e
    * - DR2
      - Solver stalls accumulation. Holding the butterfly for the whole solve
        drops about half the windows at EPOCH_LEN = 4.
@@ -37,16 +37,18 @@ Findings of the first review
        unit, only the inverse FFT takes the butterfly, and the open epoch
        extends until the solver is free.
      - bench runs ``test=workload`` (arrived, accepted, dropped) and
-       ``test=epoch1`` (extension count)
-     - open
+       ``test=windows`` at EPOCH_LEN = 1 (extension count)
+     - pass: 22 arrived, 21 accepted, 1 dropped in the workload;
+       extensions 0 to 3 during a solve, commit 8307b6e
    * - DR3
      - Raised-cosine pulse inverted with the channel. A flat transponder
        leaves 12.6 to 23.4 dB of signal to ISI.
      - serious
      - The solver divides H by R(k) where R(k) ≥ 1 and sets
        G = 1/(1 + λ) elsewhere.
-     - model test of the flat channel; bench run ``test=flat``
-     - open
+     - model test of the flat case; bench run ``test=flat``
+     - pass: taps equal the model's, within 6 LSB of a unit
+       impulse scaled by 1/(1 + λ), commit 8307b6e
    * - DR4
      - ENABLE taken only at an epoch start, so a disable can still move the
        taps up to 22 ms later, and a disabled core never sees ENABLE again.
@@ -55,37 +57,41 @@ Findings of the first review
        clearing it discards the open epoch and a running solve, and STATUS
        shows HALTED.
      - bench run ``test=enable``
-     - open
+     - pass: no tap update after the disable, taps unchanged while
+       halted, commit 8307b6e
    * - DR5
      - Accumulator rows do not fit beside the spine as first drawn.
      - serious
      - acc_x in the west column and acc_p in the east, with a straight spine
        of about 200 um.
-     - floorplan check in CI; global-route overflow in the first full pass
-     - open
+     - floorplan check in CI; global-route overflow in the first full
+       pass
+     - open: the columns and the straight spine are in place
+       (run place-02), global route not run yet
    * - DR6
      - FIR band over-full at 80% once scan and repairs are in.
      - serious
      - The tap loop and APB move to the channels' west ends and the band
        widens to about 440 um.
      - per-region density report of the placed design
-     - open
+     - pass at placement: FIR band 42.8%, run place-02
    * - DR7
      - SRAM pin-edge strips over-full, and SRAM hold underestimated.
      - serious
      - Strips 25 um deep, SRAM clocks about 1 ns early, shared ties, and a
        hold cell budgeted for every used address and data pin.
-     - strip density at placement; hold at slow and fast in the first full
-       pass
-     - open
+     - strip density at placement; hold at slow and fast in the first
+       full pass
+     - open: strips at most 37% (limit 65%) in run place-02;
+       hold not repaired yet
    * - DR8
      - Clock handshakes lose their place under one domain's reset.
      - serious
      - Four-phase handshakes through eq_sync, each half reset in its own
        domain, the core pulls its configuration, and the core's reset state
        drives PSLVERR.
-     - bench runs ``test=core_reset`` and ``test=apb_reset``
-     - open
+     - bench runs ``test=corereset`` and ``test=apbreset``
+     - pass, commit 8307b6e
    * - DR9
      - No free clock-leaf slot for the ECO's flops under the fanout limit
        of 8.
@@ -93,28 +99,30 @@ Findings of the first review
      - Leaves within 50 um of the ECO areas carry at most six sinks, checked
        by a script after the tree is built.
      - free-slot report of the first full pass
-     - open
+     - open: no clock tree yet
    * - DR10
      - Sizing by placed cells counts ties.
      - minor
      - Ties are shared up to the fanout limit, and ties and buffers are
        reported beside the placed count.
      - cell-count record of the first synthesis and placement
-     - open
+     - done: runs place-01 (16 taps) and place-02 (12 taps)
+       report ties and buffers beside the count
    * - DR11
      - The first APB access after presetn can hang when its setup phase
        was not seen.
      - minor
      - pready is low in reset, and a transfer starts whenever psel is high
        and none is in progress.
-     - bench run ``test=apb_first``
-     - open
+     - bench run ``test=apbstart``
+     - pass, commit 8307b6e
    * - DR12
      - Unused APB inputs fail the structure check.
      - minor
      - Every APB4 input is used or listed as unread with its reason.
      - structure check of the first full pass
-     - open
+     - open: pprot is the one unread input, listed in the RTL;
+       the structure check needs the final netlist
 
 Findings of the second review
 -----------------------------
@@ -140,8 +148,8 @@ requirements. Each held for the plan as written.
      - serious
      - R(k) = 2 in band with the roll-off scaled alike, and the received
        amplitude of a unit reference point stated (128 + 128j).
-     - model test of the flat channel; bench run ``test=flat``
-     - open
+     - model test of the flat case; bench run ``test=flat``
+     - pass, commit 8307b6e
    * - SR2
      - A core reset during an APB read can return mixed data without
        PSLVERR, because the held register clears while pclk samples it and
@@ -149,8 +157,8 @@ requirements. Each held for the plan as written.
      - serious
      - Held data registers have no reset, and each domain's internal reset
        lasts at least four pclk periods.
-     - bench run ``test=core_reset``
-     - open
+     - bench run ``test=corereset``
+     - pass, commit 8307b6e
    * - SR3
      - Clearing ENABLE leaves the running solve and captured windows
        undefined, so a swap can fall between two tap reads and a fresh epoch
@@ -159,7 +167,7 @@ requirements. Each held for the plan as written.
      - Clearing ENABLE cancels the solve and any pending tap update and
        discards every captured window; STATUS.HALTED shows completion.
      - bench run ``test=enable``
-     - open
+     - pass, commit 8307b6e
    * - SR4
      - The centre tap is undefined for an even tap count, and a mismatch
        between the tap loop and the solver shifts symbols by T/2.
@@ -167,4 +175,4 @@ requirements. Each held for the plan as written.
      - The centre index is NUM_TAPS/2 for every allowed count. It holds lag
        0 in the solver and the reset taps and multiplies the smp_sym sample.
      - bench run ``test=fir``; model tests at 12, 16 and 20 taps
-     - open
+     - pass, commit 8307b6e

@@ -134,7 +134,8 @@ keeps lags ``-c`` to ``c - 1`` in the same order, so tap i holds lag i - c.
 
 A symbol is formed when the sample c places after its smp_sym sample
 arrives. When c is even that completing sample is the smp_sym sample of a
-later symbol, and when c is odd it is the second sample of a later pair. The symbol is
+later symbol, and when c is odd it is the second sample of a later pair.
+The symbol is::
 
     z = Σ_{i=0}^{NUM_TAPS-1} tap[i] · y[n - i]
 
@@ -201,7 +202,7 @@ natural-order output. Stage s (0 to 7) pairs positions p and p + 2^s with
 bit s of p clear. Its twiddle is W = e^{−2πi·t/256} with
 t = (p mod 2^s)·2^(7−s), read from a table of 128 entries,
 w_re = round(16384·cos(2πt/256)) and w_im = round(−16384·sin(2πt/256)).
-Each butterfly computes, exactly,
+Each butterfly computes, exactly::
 
     v = b · W
     a' = (a·2^14 + v + 2^14) >>> 15
@@ -222,7 +223,7 @@ drain before the next stage starts, about 1,100 cycles a transform.
 The received window is transformed in fft_rx0/1 and the reference window in
 fft_ref0/1. Then the cross-spectrum pass reads bin k (position k) of both and
 issues two butterfly cycles: the product Y·X* (b = Y, W = conj(X)) and then
-|X|² (b = X, W = conj(X)). Both products go to the accumulator as
+``|X|²`` (b = X, W = conj(X)). Both products go to the accumulator as
 ``product >>> 6``, truncated to 32 bits. One window takes about 2,750
 butterfly cycles.
 
@@ -243,7 +244,7 @@ Solver
 ------
 
 The solver starts when an epoch closes and reads the closed bank bin by bin.
-For bin k it forms
+For bin k it forms::
 
     H = C · w(k) / P,   G* = H / (|H|² + λ)
 
@@ -270,7 +271,7 @@ targets ``target_i = sat16((e_re + 16) >>> 5)`` and
 
 The per-bin arithmetic is specified by its precision: each part of G* is
 within 2^-14 of the exactly computed value, or within 2^-14 of it relative to
-|G*|, whichever is larger, before clamping. The per-bin pass uses two
+``|G*|``, whichever is larger, before clamping. The per-bin pass uses two
 reciprocals a bin and takes about 11,000 cycles, and the inverse FFT about
 2,150.
 
