@@ -152,9 +152,11 @@ partial sums wait for the completing sample.
 
 Latency is counted from the clock edge at which the completing sample is
 present on the input pins to the edge at which the symbol is present on the
-output pins. The budget is 8 cycles against the specification's limit of 10:
-input flop, two product stages, three for the sum over the two cycles and the
-adder tree, rounding and saturation, output flop.
+output pins. It is 6 cycles against the specification's limit of 10: the
+input flop, the Booth rows and their carry-save reduction, the carry-save sum
+over the multipliers, the sum over the two samples with its full add,
+saturation, and the output flop. The architecture budgeted 8; the two spare
+cycles are not spent on delay flops.
 
 The FIR keeps shadow taps, loaded one tap a cycle by the tap loop. On a swap
 request the active taps are replaced by the shadow set at the first symbol
@@ -332,9 +334,10 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized from 52%
 utilization counted as cell and macro area over core area. The twelve
-macros take 1.005 mm2 and the cells about 0.59 mm2, so the core is about
-3.07 mm2, 2,150 by 1,430 um. The first synthesis and placement confirm the
-cell area, and RTL freeze fixes the outline.
+macros take 1.005 mm2. The architecture expected about 0.59 mm2 of cells and
+a core of 2,150 by 1,430 um, but the first synthesis at 12 taps gives
+0.77 mm2 (run place-02), so the core is 3.41 mm2, 2,262 by 1,508 um. RTL
+freeze fixes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -397,17 +400,20 @@ across, and rows that stand back to back are 20 um apart for the straps.
      - north, into ch_south
 
 The width is the FIR band (440 um), its halo (20 um), the widest west macro
-(acc_x, 784 um), the spine (200 um) and the widest east macro (703 um),
-2,147 um in all. The height is three rows of 137 um, three of 119 um, three
-channels of 200 um and two gaps of 20 um, 1,407 um, which leaves about 20 um
-at the north edge for the pin strip. The FIR band holds eq_fir, about half
+(acc_x, 784 um), the spine and the widest east macro (703 um). The
+architecture's 2,150 um left a spine of 200 um, and the measured 2,262 um
+leaves 315 um. The height is three rows of 137 um, three of 119 um, three
+channels and two gaps of 20 um. The architecture's 1,430 um gave channels of
+200 um, and the measured 1,508 um gives 234 um. The extra width goes to the
+spine rather than the FIR band, because the band is at 43% and the spine
+carries the buses between the channels. The FIR band holds eq_fir, about half
 the cells, at about 60% after the tree and repairs, because the tap loop and
 the APB logic sit at the west ends of ch_mid and ch_north.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and
 Metal5 runs east-west, so all north-south traffic in the macro field uses the
-spine. Metal2 and Metal4 give 416 vertical tracks each across its 200 um, 832
-in all, against about 300 registered wires between the channels: capture to
+spine. Metal2 and Metal4 give 416 vertical tracks each across 200 um of spine, 832
+in all and more in the wider spine, against about 300 registered wires between the channels: capture to
 butterfly (about 85), butterfly to accumulator (about 110, the longest about
 600 um), inverse FFT to and from the solver memories (about 110) and G from
 the per-bin datapath to sol_g (about 60). The samples reach capture, and the
@@ -455,9 +461,8 @@ Placed timing at the slow corner, with scan, clock gates, the 5% derates and
 the 0.22 ns setup uncertainty, must be within about 5% of the period (WNS no
 worse than -0.36 ns) before routing starts.
 
-The FIR latency of 8 cycles, against the limit of 10, is the input flop, two
-product stages, three stages for the sum over the two cycles and the adder
-tree, rounding and saturation, and the output flop.
+The FIR latency is 6 cycles against the limit of 10, as the FIR section
+counts it, which leaves room for a stage more if the sums need one.
 
 A forward FFT stage issues 128 butterflies and drains a pipeline of about
 seven cycles (read, DOUT flop, three butterfly stages, write), so one

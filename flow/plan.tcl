@@ -3,12 +3,12 @@
 
 set plan(utilization) 0.52
 set plan(aspect) 1.5
-set plan(core_width) 2150.0
-set plan(core_height) 1430.0
+set plan(core_width) 2262.0
+set plan(core_height) 1508.0
 set plan(fir_band) 440.0
 set plan(fir_halo) 20.0
-set plan(spine) 200.0
-set plan(channel) 200.0
+set plan(spine) 315.0
+set plan(channel) 234.0
 set plan(row_gap) 20.0
 set plan(spine_halo) 5.0
 set plan(strip_depth) 25.0

@@ -2,7 +2,8 @@
 // pass and the solver's inverse FFT. It forms v = b * W and the rounded halves
 // (a * 2^14 +/- v + 2^14) >>> 15 in three stages. Stage 1 Booth-codes W and
 // compresses the 16 partial products of each part of v to a carry-save pair,
-// stage 2 adds the pair, and stage 3 forms the sum and difference.
+// stage 2 adds the pair, and stage 3 forms the sum and difference from bits
+// 38 to 14 of v.
 module eq_butterfly (
   input  logic               clk,
   input  logic               rst_n,
@@ -170,6 +171,8 @@ module eq_butterfly (
   logic signed [23:0] a_im_2;
   logic signed [40:0] v_re_2;
   logic signed [40:0] v_im_2;
+  logic               v_re_low_zero_2;
+  logic               v_im_low_zero_2;
 
   always_ff @(posedge clk) begin
     tag_2 <= tag_1;
@@ -177,34 +180,41 @@ module eq_butterfly (
     a_im_2 <= a_im_1;
     v_re_2 <= v_re_sum_1 + v_re_carry_1;
     v_im_2 <= v_im_sum_1 + v_im_carry_1;
+    v_re_low_zero_2 <= (v_re_sum_1[13:0] + v_re_carry_1[13:0] == 14'd0);
+    v_im_low_zero_2 <= (v_im_sum_1[13:0] + v_im_carry_1[13:0] == 14'd0);
   end
 
   // Stage 3: rounded sum and difference
-  logic signed [40:0] a_re_scaled;
-  logic signed [40:0] a_im_scaled;
-
-  assign a_re_scaled = 41'(a_re_2) <<< 14;
-  assign a_im_scaled = 41'(a_im_2) <<< 14;
-
-  // Only bits 38 to 15 of each sum are kept, so synthesis trims the rest.
+  // Bits 13 to 0 of v never carry into the sum. In the difference, -v carries
+  // out of them only when they are all zero, so that carry comes from stage 2
+  // and the rounding constant and the negation add 1 or 2 at bit 14.
+  logic [24:0] a_re_wide;
+  logic [24:0] a_im_wide;
+  logic [24:0] v_re_upper;
+  logic [24:0] v_im_upper;
+  // Bit 0 of each result is the rounding bit and is dropped.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [40:0] sum_re_full;
-  logic signed [40:0] sum_im_full;
-  logic signed [40:0] diff_re_full;
-  logic signed [40:0] diff_im_full;
+  logic [24:0] sum_re_upper;
+  logic [24:0] sum_im_upper;
+  logic [24:0] diff_re_upper;
+  logic [24:0] diff_im_upper;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sum_re_full = a_re_scaled + v_re_2 + 41'sd16384;
-  assign sum_im_full = a_im_scaled + v_im_2 + 41'sd16384;
-  assign diff_re_full = a_re_scaled - v_re_2 + 41'sd16384;
-  assign diff_im_full = a_im_scaled - v_im_2 + 41'sd16384;
+  assign a_re_wide = 25'(a_re_2);
+  assign a_im_wide = 25'(a_im_2);
+  assign v_re_upper = v_re_2[38:14];
+  assign v_im_upper = v_im_2[38:14];
+  assign sum_re_upper = a_re_wide + v_re_upper + 25'd1;
+  assign sum_im_upper = a_im_wide + v_im_upper + 25'd1;
+  assign diff_re_upper = a_re_wide + ~v_re_upper + {23'd0, v_re_low_zero_2, !v_re_low_zero_2};
+  assign diff_im_upper = a_im_wide + ~v_im_upper + {23'd0, v_im_low_zero_2, !v_im_low_zero_2};
 
   always_ff @(posedge clk) begin
     out_tag <= tag_2;
-    sum_re <= sum_re_full[38:15];
-    sum_im <= sum_im_full[38:15];
-    diff_re <= diff_re_full[38:15];
-    diff_im <= diff_im_full[38:15];
+    sum_re <= sum_re_upper[24:1];
+    sum_im <= sum_im_upper[24:1];
+    diff_re <= diff_re_upper[24:1];
+    diff_im <= diff_im_upper[24:1];
     product_re <= v_re_2;
     product_im <= v_im_2;
   end

@@ -40,6 +40,7 @@ module eq_fir #(
   localparam int SUM_WIDTH = 31;
   localparam int MAX_ROWS = (GROUP_ROWS > 2 * GROUPS) ? GROUP_ROWS : 2 * GROUPS;
   localparam int ROW_INDEX_WIDTH = $clog2(MAX_ROWS);
+  localparam int FIELD_WIDTH = $clog2(GROUP_ROWS + 1);
 
   // Each Booth row k stands for its value plus 2^(16+2k), from the sign-bit trick. The
   // offsets of both samples of a symbol are taken out here, with the rounding constant.
@@ -47,8 +48,8 @@ module eq_fir #(
 
   typedef logic [MAX_ROWS-1:0][SUM_WIDTH-1:0] rows_t;
   typedef logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] product_rows_t;
-  typedef logic [GROUP_WIDTH-1:0][MAX_ROWS-1:0][ROW_INDEX_WIDTH-1:0] source_t;
-  typedef logic [GROUP_STAGES:0][GROUP_WIDTH-1:0][2:0][4:0] plan_t;
+  typedef logic [GROUP_WIDTH*MAX_ROWS*ROW_INDEX_WIDTH-1:0] source_t;
+  typedef logic [(GROUP_STAGES+1)*GROUP_WIDTH*3*FIELD_WIDTH-1:0] plan_t;
 
   // Radix-4 Booth row of tap times one digit of the sample, negated when flip is set.
   // Returns the negate bit and the 17-bit row with its sign bit inverted.
@@ -70,7 +71,8 @@ module eq_fir #(
   endfunction
 
   // Rows of first_sample * first_tap + second_sample * second_tap, with either product
-  // negated by its flip bit. Each row's negate bit goes into a free place of the next row.
+  // negated by its flip bit. Each row's negate bit goes into the free place two bits
+  // below the next row, and the last rows' into rows of their own.
   function automatic product_rows_t product_rows(
     input logic [9:0]  first_sample,
     input logic [15:0] first_tap,
@@ -94,17 +96,13 @@ module eq_fir #(
     for (int k = 0; k < 5; k++) begin
       first_row = booth_row(first_tap, first_digits[2*k+:3], first_flip);
       second_row = booth_row(second_tap, second_digits[2*k+:3], second_flip);
-      rows[k] = SUM_WIDTH'(first_row[16:0]) << (2 * k);
-      rows[5+k] = SUM_WIDTH'(second_row[16:0]) << (2 * k);
-      if (k > 0) begin
-        rows[k][2*k-2] = first_negative;
-        rows[5+k][2*k-2] = second_negative;
-      end
+      rows[k] = (SUM_WIDTH'(first_row[16:0]) << (2 * k)) | ((SUM_WIDTH'(first_negative) << (2 * k)) >> 2);
+      rows[5+k] = (SUM_WIDTH'(second_row[16:0]) << (2 * k)) | ((SUM_WIDTH'(second_negative) << (2 * k)) >> 2);
       first_negative = first_row[17];
       second_negative = second_row[17];
     end
-    rows[10][8] = first_negative;
-    rows[11][8] = second_negative;
+    rows[10] = SUM_WIDTH'(first_negative) << 8;
+    rows[11] = SUM_WIDTH'(second_negative) << 8;
     return rows;
   endfunction
 
@@ -127,22 +125,19 @@ module eq_fir #(
     shape = '0;
     for (int m = 0; m < members; m++) begin
       for (int k = 0; k < 5; k++) begin
-        shape[m*PRODUCT_ROWS+k] = SUM_WIDTH'(17'h1ffff) << (2 * k);
-        shape[m*PRODUCT_ROWS+5+k] = SUM_WIDTH'(17'h1ffff) << (2 * k);
-        if (k > 0) begin
-          shape[m*PRODUCT_ROWS+k][2*k-2] = 1'b1;
-          shape[m*PRODUCT_ROWS+5+k][2*k-2] = 1'b1;
-        end
+        shape[m*PRODUCT_ROWS+k] = (SUM_WIDTH'(17'h1ffff) << (2 * k)) | ((SUM_WIDTH'(k > 0) << (2 * k)) >> 2);
+        shape[m*PRODUCT_ROWS+5+k] = shape[m*PRODUCT_ROWS+k];
       end
-      shape[m*PRODUCT_ROWS+10][8] = 1'b1;
-      shape[m*PRODUCT_ROWS+11][8] = 1'b1;
+      shape[m*PRODUCT_ROWS+10] = SUM_WIDTH'(1) << 8;
+      shape[m*PRODUCT_ROWS+11] = SUM_WIDTH'(1) << 8;
     end
     return shape;
   endfunction
 
-  // Row of the k-th bit in column c of a group's rows
+  // Row of the k-th bit in column c of a group's rows, kept flat
   function automatic source_t group_sources(input int members);
     rows_t shape;
+    logic [SUM_WIDTH-1:0] shape_row;
     source_t source;
     int height;
     shape = group_shape(members);
@@ -150,8 +145,9 @@ module eq_fir #(
     for (int c = 0; c < GROUP_WIDTH; c++) begin
       height = 0;
       for (int r = 0; r < MAX_ROWS; r++) begin
-        if (shape[r][c]) begin
-          source[c][height] = ROW_INDEX_WIDTH'(r);
+        shape_row = shape[r];
+        if (shape_row[c]) begin
+          source[(c*MAX_ROWS+height)*ROW_INDEX_WIDTH+:ROW_INDEX_WIDTH] = ROW_INDEX_WIDTH'(r);
           height += 1;
         end
       end
@@ -159,24 +155,28 @@ module eq_fir #(
     return source;
   endfunction
 
-  // Dadda plan of a group's reduction. For stage s and column c, plan[s][c] holds the
+  // Dadda plan of a group's reduction, kept flat. For stage s and column c, it holds the
   // column height entering the stage, its full adders and its half adders. Each stage
   // brings every column down to the next Dadda height of 2, 3, 4, 6, 9, 13 or 19.
   function automatic plan_t group_plan(input int members);
     rows_t shape;
+    logic [SUM_WIDTH-1:0] shape_row;
     plan_t plan;
-    logic [GROUP_WIDTH-1:0][4:0] height;
-    logic [GROUP_WIDTH-1:0][4:0] next_height;
+    logic [GROUP_WIDTH-1:0][FIELD_WIDTH-1:0] height;
+    logic [GROUP_WIDTH-1:0][FIELD_WIDTH-1:0] next_height;
     int tallest;
     int target;
     int excess;
+    int full;
+    int half;
     shape = group_shape(members);
     plan = '0;
     height = '0;
     tallest = 0;
     for (int c = 0; c < GROUP_WIDTH; c++) begin
       for (int r = 0; r < MAX_ROWS; r++) begin
-        height[c] += 5'(shape[r][c]);
+        shape_row = shape[r];
+        height[c] += FIELD_WIDTH'(shape_row[c]);
       end
       tallest = (int'(height[c]) > tallest) ? int'(height[c]) : tallest;
     end
@@ -188,12 +188,14 @@ module eq_fir #(
       next_height = '0;
       for (int c = 0; c < GROUP_WIDTH; c++) begin
         excess = (tallest > 2) ? int'(height[c]) + int'(next_height[c]) - target : 0;
-        plan[s][c][0] = height[c];
-        plan[s][c][1] = 5'((excess > 0) ? excess / 2 : 0);
-        plan[s][c][2] = 5'((excess > 0) ? excess % 2 : 0);
-        next_height[c] += height[c] - 5'(2) * plan[s][c][1] - plan[s][c][2];
+        full = (excess > 0) ? excess / 2 : 0;
+        half = (excess > 0) ? excess % 2 : 0;
+        plan[((s*GROUP_WIDTH+c)*3)*FIELD_WIDTH+:FIELD_WIDTH] = height[c];
+        plan[((s*GROUP_WIDTH+c)*3+1)*FIELD_WIDTH+:FIELD_WIDTH] = FIELD_WIDTH'(full);
+        plan[((s*GROUP_WIDTH+c)*3+2)*FIELD_WIDTH+:FIELD_WIDTH] = FIELD_WIDTH'(half);
+        next_height[c] += height[c] - FIELD_WIDTH'(2 * full + half);
         if (c + 1 < GROUP_WIDTH) begin
-          next_height[c+1] += plan[s][c][1] + plan[s][c][2];
+          next_height[c+1] += FIELD_WIDTH'(full + half);
         end
       end
       height = next_height;
@@ -203,6 +205,32 @@ module eq_fir #(
       end
     end
     return plan;
+  endfunction
+
+  // Field f of stage s and column c in a plan: 0 height, 1 full adders, 2 half adders
+  function automatic int plan_field(
+    input plan_t plan,
+    input int    stage,
+    input int    column,
+    input int    field
+  );
+    return int'(plan[((stage*GROUP_WIDTH+column)*3+field)*FIELD_WIDTH+:FIELD_WIDTH]);
+  endfunction
+
+  function automatic int adder_count(
+    input plan_t plan,
+    input int    stage,
+    input int    column
+  );
+    return plan_field(plan, stage, column, 1) + plan_field(plan, stage, column, 2);
+  endfunction
+
+  function automatic int source_row(
+    input source_t source,
+    input int      column,
+    input int      place
+  );
+    return int'(source[(column*MAX_ROWS+place)*ROW_INDEX_WIDTH+:ROW_INDEX_WIDTH]);
   endfunction
 
   // Carry-save reduction of the first count rows to two, in levels of 3:2 compressors.
@@ -239,13 +267,35 @@ module eq_fir #(
     return {work[1], work[0]};
   endfunction
 
-  // Inputs of adder a in a column whose first full adders take three bits each
-  function automatic logic [2:0] adder_inputs(
-    input logic [MAX_ROWS-1:0] bits,
-    input int                  adder,
-    input int                  full
+  // Rows of the members multipliers from first on
+  function automatic rows_t member_rows(
+    input product_rows_t [MULTIPLIERS-1:0] multiplier_rows,
+    input int                              first,
+    input int                              members
   );
-    return {(adder < full) ? bits[3*adder+2] : 1'b0, bits[3*adder+1], bits[3*adder]};
+    rows_t rows;
+    product_rows_t member;
+    rows = '0;
+    for (int k = 0; k < members; k++) begin
+      member = multiplier_rows[first+k];
+      for (int r = 0; r < PRODUCT_ROWS; r++) begin
+        rows[k*PRODUCT_ROWS+r] = member[r];
+      end
+    end
+    return rows;
+  endfunction
+
+  // Rows of the groups' carry-save sums
+  function automatic rows_t sample_rows(input logic [GROUPS-1:0][1:0][GROUP_WIDTH-1:0] group_sum);
+    rows_t rows;
+    logic [1:0][GROUP_WIDTH-1:0] group;
+    rows = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group = group_sum[g];
+      rows[2*g] = SUM_WIDTH'(group[0]);
+      rows[2*g+1] = SUM_WIDTH'(group[1]);
+    end
+    return rows;
   endfunction
 
   function automatic logic majority(input logic [2:0] inputs);
@@ -423,40 +473,35 @@ module eq_fir #(
     rows_t rows_re;
     rows_t rows_im;
 
-    always_comb begin
-      rows_re = '0;
-      rows_im = '0;
-      for (int k = 0; k < MEMBERS; k++) begin
-        rows_re[k*PRODUCT_ROWS+:PRODUCT_ROWS] = multiplier_rows_re[GROUP_SIZE*g+k];
-        rows_im[k*PRODUCT_ROWS+:PRODUCT_ROWS] = multiplier_rows_im[GROUP_SIZE*g+k];
-      end
-    end
+    assign rows_re = member_rows(multiplier_rows_re, GROUP_SIZE * g, MEMBERS);
+    assign rows_im = member_rows(multiplier_rows_im, GROUP_SIZE * g, MEMBERS);
 
     for (genvar s = 0; s <= GROUP_STAGES; s++) begin : gen_stage
       for (genvar c = 0; c < GROUP_WIDTH; c++) begin : gen_column
-        localparam int HEIGHT = int'(PLAN[s][c][0]);
-        localparam int FULL = int'(PLAN[s][c][1]);
-        localparam int ADDERS = FULL + int'(PLAN[s][c][2]);
+        localparam int HEIGHT = plan_field(PLAN, s, c, 0);
+        localparam int FULL = plan_field(PLAN, s, c, 1);
+        localparam int ADDERS = adder_count(PLAN, s, c);
         // Columns have a fixed width, and only their planned height is read.
         /* verilator lint_off UNUSEDSIGNAL */
-        logic [MAX_ROWS-1:0] bits_re;
-        logic [MAX_ROWS-1:0] bits_im;
+        wire [MAX_ROWS-1:0] bits_re;
+        wire [MAX_ROWS-1:0] bits_im;
         /* verilator lint_on UNUSEDSIGNAL */
 
         // column entering the stage
         if (s == 0) begin : gen_rows
-          always_comb begin
-            bits_re = '0;
-            bits_im = '0;
-            for (int k = 0; k < HEIGHT; k++) begin
-              bits_re[k] = rows_re[int'(SOURCE[c][k])][c];
-              bits_im[k] = rows_im[int'(SOURCE[c][k])][c];
-            end
+          for (genvar k = 0; k < HEIGHT; k++) begin : gen_bit
+            localparam int ROW = source_row(SOURCE, c, k);
+            assign bits_re[k] = rows_re[ROW][c];
+            assign bits_im[k] = rows_im[ROW][c];
+          end
+          if (HEIGHT < MAX_ROWS) begin : gen_empty
+            assign bits_re[MAX_ROWS-1:HEIGHT] = '0;
+            assign bits_im[MAX_ROWS-1:HEIGHT] = '0;
           end
         end else begin : gen_previous
-          localparam int CARRIES = (c > 0) ? int'(PLAN[s-1][c-1][1]) + int'(PLAN[s-1][c-1][2]) : 0;
-          localparam int SUMS = int'(PLAN[s-1][c][1]) + int'(PLAN[s-1][c][2]);
-          localparam int PASSED_FROM = 2 * SUMS + int'(PLAN[s-1][c][1]);
+          localparam int CARRIES = (c > 0) ? adder_count(PLAN, s - 1, c - 1) : 0;
+          localparam int SUMS = adder_count(PLAN, s - 1, c);
+          localparam int PASSED_FROM = 2 * SUMS + plan_field(PLAN, s - 1, c, 1);
           logic [MAX_ROWS-1:0] carried_re;
           logic [MAX_ROWS-1:0] carried_im;
 
@@ -477,24 +522,36 @@ module eq_fir #(
         // full adders, then at most one half adder
         // Carries out of the top column are always zero, as a group's sum fits its width.
         if (s < GROUP_STAGES) begin : gen_adders
-          logic [MAX_ROWS-1:0] sum_re;
-          logic [MAX_ROWS-1:0] sum_im;
+          wire [MAX_ROWS-1:0] sum_re;
+          wire [MAX_ROWS-1:0] sum_im;
           /* verilator lint_off UNUSEDSIGNAL */
-          logic [MAX_ROWS-1:0] carry_re;
-          logic [MAX_ROWS-1:0] carry_im;
+          wire [MAX_ROWS-1:0] carry_re;
+          wire [MAX_ROWS-1:0] carry_im;
           /* verilator lint_on UNUSEDSIGNAL */
 
-          always_comb begin
-            sum_re = '0;
-            sum_im = '0;
-            carry_re = '0;
-            carry_im = '0;
-            for (int a = 0; a < ADDERS; a++) begin
-              sum_re[a] = ^adder_inputs(bits_re, a, FULL);
-              sum_im[a] = ^adder_inputs(bits_im, a, FULL);
-              carry_re[a] = majority(adder_inputs(bits_re, a, FULL));
-              carry_im[a] = majority(adder_inputs(bits_im, a, FULL));
+          for (genvar a = 0; a < ADDERS; a++) begin : gen_adder
+            localparam int FIRST = 3 * a;
+            logic [2:0] inputs_re;
+            logic [2:0] inputs_im;
+
+            if (a < FULL) begin : gen_full
+              assign inputs_re = bits_re[FIRST+2:FIRST];
+              assign inputs_im = bits_im[FIRST+2:FIRST];
+            end else begin : gen_half
+              assign inputs_re = {1'b0, bits_re[FIRST+1:FIRST]};
+              assign inputs_im = {1'b0, bits_im[FIRST+1:FIRST]};
             end
+
+            assign sum_re[a] = ^inputs_re;
+            assign sum_im[a] = ^inputs_im;
+            assign carry_re[a] = majority(inputs_re);
+            assign carry_im[a] = majority(inputs_im);
+          end
+          if (ADDERS < MAX_ROWS) begin : gen_empty
+            assign sum_re[MAX_ROWS-1:ADDERS] = '0;
+            assign sum_im[MAX_ROWS-1:ADDERS] = '0;
+            assign carry_re[MAX_ROWS-1:ADDERS] = '0;
+            assign carry_im[MAX_ROWS-1:ADDERS] = '0;
           end
         end
       end
@@ -520,7 +577,7 @@ module eq_fir #(
   // first_stage marks a valid first sample of a pair and symbol_stage a completing
   // sample that forms a symbol, bit s in step with pipeline stage s.
   logic [2:1] first_stage;
-  logic [6:1] symbol_stage;
+  logic [4:1] symbol_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -528,7 +585,7 @@ module eq_fir #(
       symbol_stage <= '0;
     end else begin
       first_stage <= {first_stage[1], in_valid & ~in_completing};
-      symbol_stage <= {symbol_stage[5:1], in_valid & in_completing & primed};
+      symbol_stage <= {symbol_stage[3:1], in_valid & in_completing & primed};
     end
   end
 
@@ -538,17 +595,8 @@ module eq_fir #(
   logic [1:0][SUM_WIDTH-1:0] sample_re;
   logic [1:0][SUM_WIDTH-1:0] sample_im;
 
-  always_comb begin
-    sample_rows_re = '0;
-    sample_rows_im = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int k = 0; k < 2; k++) begin
-        sample_rows_re[2*g+k] = SUM_WIDTH'(group_sum_re[g][k]);
-        sample_rows_im[2*g+k] = SUM_WIDTH'(group_sum_im[g][k]);
-      end
-    end
-  end
-
+  assign sample_rows_re = sample_rows(group_sum_re);
+  assign sample_rows_im = sample_rows(group_sum_im);
   assign sample_re = compress(sample_rows_re, 2 * GROUPS, SUM_WIDTH);
   assign sample_im = compress(sample_rows_im, 2 * GROUPS, SUM_WIDTH);
 
@@ -572,19 +620,11 @@ module eq_fir #(
   logic [SUM_WIDTH-1:0] held_im;
   logic [19:0] total_re;
   logic [19:0] total_im;
+  logic [SUM_WIDTH-1:0] symbol_mask;
 
-  always_comb begin
-    pair_rows_re = '0;
-    pair_rows_im = '0;
-    pair_rows_re[0] = sample_sum_re[0];
-    pair_rows_re[1] = sample_sum_re[1];
-    pair_rows_re[2] = held_re & {SUM_WIDTH{symbol_stage[2]}};
-    pair_rows_re[3] = SYMBOL_OFFSET & {SUM_WIDTH{symbol_stage[2]}};
-    pair_rows_im[0] = sample_sum_im[0];
-    pair_rows_im[1] = sample_sum_im[1];
-    pair_rows_im[2] = held_im & {SUM_WIDTH{symbol_stage[2]}};
-    pair_rows_im[3] = SYMBOL_OFFSET & {SUM_WIDTH{symbol_stage[2]}};
-  end
+  assign symbol_mask = {SUM_WIDTH{symbol_stage[2]}};
+  assign pair_rows_re = rows_t'({SYMBOL_OFFSET & symbol_mask, held_re & symbol_mask, sample_sum_re});
+  assign pair_rows_im = rows_t'({SYMBOL_OFFSET & symbol_mask, held_im & symbol_mask, sample_sum_im});
 
   assign pair_re = compress(pair_rows_re, 4, SUM_WIDTH);
   assign pair_im = compress(pair_rows_im, 4, SUM_WIDTH);
@@ -601,14 +641,12 @@ module eq_fir #(
   end
 
   // Rounding and saturation
-  // Two plain stages follow, so the latency from the input pins to the output pins is
-  // the specified 8 cycles.
-  logic [2:0][11:0] rounded_i;
-  logic [2:0][11:0] rounded_q;
+  logic [11:0] rounded_i;
+  logic [11:0] rounded_q;
 
   always_ff @(posedge clk) begin
-    rounded_i <= {rounded_i[1:0], saturate(total_re)};
-    rounded_q <= {rounded_q[1:0], saturate(total_im)};
+    rounded_i <= saturate(total_re);
+    rounded_q <= saturate(total_im);
   end
 
   // Output flops
@@ -618,10 +656,10 @@ module eq_fir #(
       sym_i <= '0;
       sym_q <= '0;
     end else begin
-      sym_valid <= symbol_stage[6];
-      if (symbol_stage[6]) begin
-        sym_i <= rounded_i[2];
-        sym_q <= rounded_q[2];
+      sym_valid <= symbol_stage[4];
+      if (symbol_stage[4]) begin
+        sym_i <= rounded_i;
+        sym_q <= rounded_q;
       end
     end
   end

@@ -153,7 +153,7 @@ module eq_solver #(
   logic signed [23:0] multiply_a_next;
   logic signed [18:0] multiply_b_next;
   logic signed [23:0] multiply_a;
-  logic signed [18:0] multiply_b;
+  logic [11:0] multiply_b_low;
   logic        run_high;
   logic        run_middle;
   logic        run_low;
@@ -223,16 +223,29 @@ module eq_solver #(
     end
   endfunction
 
-  // Round half up and clamp to +/-2^22
+  // Round half up and clamp to +/-2^22. The limits are compared on the value
+  // before rounding, so they do not wait for the carry of the rounding add,
+  // which spans only the 24 bits that reach the result.
   function automatic logic [23:0] round_clamp(input logic signed [42:0] value, input logic direct);
-    logic signed [43:0] rounded;
-    rounded = direct ? 44'(value) : (44'(value) + 44'sd1) >>> 1;
-    if (rounded > 44'sd4194304) begin
-      round_clamp = 24'sd4194304;
-    end else if (rounded < -44'sd4194304) begin
-      round_clamp = -24'sd4194304;
+    logic [23:0] halved;
+    logic        above;
+    logic        below;
+    halved = value[24:1] + {23'd0, value[0]};
+    if (direct) begin
+      above = (value > 43'sd4194304);
+      below = (value < -43'sd4194304);
     end else begin
-      round_clamp = rounded[23:0];
+      above = (value > 43'sd8388608);
+      below = (value < -43'sd8388609);
+    end
+    if (above) begin
+      round_clamp = 24'sd4194304;
+    end else if (below) begin
+      round_clamp = -24'sd4194304;
+    end else if (direct) begin
+      round_clamp = value[23:0];
+    end else begin
+      round_clamp = halved;
     end
   endfunction
 
@@ -395,16 +408,6 @@ module eq_solver #(
   // cycle, four cycles after its issue; a new product may issue every third cycle.
   assign multiply_ready = !run_high && !run_middle;
 
-  always_comb begin
-    if (run_high) begin
-      multiply_chunk = multiply_b[18:12];
-    end else if (run_middle) begin
-      multiply_chunk = $signed({1'b0, multiply_b[11:6]});
-    end else begin
-      multiply_chunk = $signed({1'b0, multiply_b[5:0]});
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_high <= 1'b0;
@@ -438,8 +441,19 @@ module eq_solver #(
   always_ff @(posedge clk) begin
     if (multiply_issue) begin
       multiply_a <= multiply_a_next;
-      multiply_b <= multiply_b_next;
+      multiply_b_low <= multiply_b_next[11:0];
     end
+
+    // The chunk for the next cycle is chosen a cycle early, so the partial
+    // product starts from a flop and not from the run decode.
+    if (multiply_issue) begin
+      multiply_chunk <= multiply_b_next[18:12];
+    end else if (run_high) begin
+      multiply_chunk <= $signed({1'b0, multiply_b_low[11:6]});
+    end else begin
+      multiply_chunk <= $signed({1'b0, multiply_b_low[5:0]});
+    end
+
     partial <= multiply_a * multiply_chunk;
     if (partial_high) begin
       product <= 42'(partial);

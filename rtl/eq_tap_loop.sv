@@ -75,12 +75,18 @@ module eq_tap_loop #(
     end
   end
 
+  logic [15:0] current_i;
+  logic [15:0] current_q;
+
+  assign current_i = tap_i[target_index];
+  assign current_q = tap_q[target_index];
+
   always_ff @(posedge clk) begin
     difference_index <= target_index;
-    old_i <= tap_i[target_index];
-    old_q <= tap_q[target_index];
-    difference_i <= {target_i[15], target_i} - {tap_i[target_index][15], tap_i[target_index]};
-    difference_q <= {target_q[15], target_q} - {tap_q[target_index][15], tap_q[target_index]};
+    old_i <= current_i;
+    old_q <= current_q;
+    difference_i <= {target_i[15], target_i} - {current_i[15], current_i};
+    difference_q <= {target_q[15], target_q} - {current_q[15], current_q};
   end
 
   // Step and shadow load
