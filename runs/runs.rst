@@ -39,3 +39,13 @@ standard-cell area without fill, over the core.
      - not run
      - 63,541
      - 874,978
+   * - :doc:`place-03-retimed`
+     - 19f991b
+     - global placement
+     - -0.05
+     - -0.06
+     - -0.71 (not repaired)
+     - not run
+     - not run
+     - 62,987
+     - 867,430

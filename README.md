@@ -12,25 +12,25 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Placed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/placed.png)
 
-The picture is the placed design of run place-02 (commit 8307b6e), drawn by
+The picture is the placed design of run place-03 (commit 19f991b), drawn by
 `make picture`: cell and macro outlines only.
 
 ## Status
 
 The design is at the trial-netlist stage: the whole RTL at full size, all
 twelve SRAMs, placed on the designed floorplan. Nothing is routed and nothing
-is signed off. The figures below come from commit 8307b6e unless a row says
+is signed off. The figures below come from commit 19f991b unless a row says
 otherwise.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| clk_core setup at the slow corner, placed | WNS no worse than -0.36 ns before routing | -0.10 ns (TNS -0.25 ns) | runs/place-02-taps12 |
+| clk_core setup at the slow corner, placed | WNS no worse than -0.36 ns before routing | -0.05 ns (TNS -0.06 ns) | runs/place-03-retimed |
 | clk_core setup after routing | 7.27 ns, 0.22 ns uncertainty, 5% derate | not routed yet | |
-| hold at the fast corner | 0.05 ns uncertainty | -0.70 ns on ideal clocks, not repaired yet | runs/place-02-taps12 |
+| hold at the fast corner | 0.05 ns uncertainty | -0.71 ns on ideal clocks, not repaired yet | runs/place-03-retimed |
 | throughput | at least 68.75 Msym/s | 68.775 Msym/s | bench run test=workload |
-| FIR latency | at most 10 cycles | 8 cycles | bench run test=workload |
-| starting utilization | 52% | 52.0% at the floorplan, 55.6% placed | runs/place-02-taps12 |
-| size | about 32,000 cells as placed | 63,541 placed at NUM_TAPS = 12 (51,521 logic, 761 ties, 11,259 buffers) | runs/place-02-taps12 |
+| FIR latency | at most 10 cycles | 6 cycles | bench run test=workload |
+| starting utilization | 52% | 51.9% at the floorplan | runs/place-03-retimed |
+| size | about 32,000 cells as placed | 62,987 placed at NUM_TAPS = 12 (51,327 logic, 754 ties, 10,906 buffers) | runs/place-03-retimed |
 | static IR drop | at most 3% per rail | not run yet | |
 | port budgets, derates, uncertainty, crossings | the limits file | `signoff --early` passes lock, sdc, constrained and exceptions | make early |
 
@@ -50,7 +50,8 @@ Open:
   signoff/pending.
 - Clock trees, scan stitching, hold repair, routing, GDS, power and IR drop,
   DRC and LVS, and the full sign-off run.
-- The outline follows the cell area at 52% until RTL freeze.
+- The outline (core 2,262 by 1,508 um) follows the cell area at 52% until
+  RTL freeze.
 
 ## Building
 
