@@ -19,7 +19,7 @@ STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place check early picture test ci clean FORCE
+.PHONY: synth floorplan place check check-fault early picture test ci clean FORCE
 synth: $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -72,6 +72,14 @@ $(REPORTS_DIR)/plan_check.passed: $(STAMP_DIR)/check.sha
 	$(OPENROAD) -log $(LOG_DIR)/plan_check.log flow/check_plan.tcl
 	touch $@
 
+# The plan check must fail on a placed database with a macro out of its column
+FAULT_DIR := $(WORK_HOME)/fault
+check-fault: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(FAULT_DIR)
+	BAD_DB=$(FAULT_DIR)/3_place_moved.odb $(OPENROAD) -log $(FAULT_DIR)/move_macro.log tests/faults/move_macro.tcl
+	! PLACED_DB=$(FAULT_DIR)/3_place_moved.odb REPORTS_DIR=$(FAULT_DIR) $(OPENROAD) -log $(FAULT_DIR)/plan_check.log flow/check_plan.tcl
+	grep "^FAIL macro_rows" $(FAULT_DIR)/plan_check.txt
+
 # Constraints and taps on the placed database
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --early $< --out build/signoff-early
@@ -89,9 +97,9 @@ test:
 	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
 
 # Everything that runs on every landing
-ci: test check early
+ci: test check check-fault early
 
 clean:
-	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function $(FAULT_DIR)
 
 FORCE:

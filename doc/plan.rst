@@ -155,7 +155,7 @@ present on the input pins to the edge at which the symbol is present on the
 output pins. It is 6 cycles against the specification's limit of 10: the
 input flop, the Booth rows and their carry-save reduction, the carry-save sum
 over the multipliers, the sum over the two samples with its full add,
-saturation, and the output flop. The architecture budgeted 8; the two spare
+saturation, and the output flop. The Rumilly-EQ architecture budgeted 8 (section Timing); the two spare
 cycles are not spent on delay flops.
 
 The FIR keeps shadow taps, loaded one tap a cycle by the tap loop. On a swap
@@ -318,8 +318,9 @@ closes at the end of the first window pass that finds the solver idle. STEP
 and λ are taken when an epoch's first window starts its pass, and they go
 with that epoch to the solver and the tap loop.
 
-Clearing ENABLE acts at once (the architecture says at the next window
-boundary, and this is the earliest one). The filling window is abandoned,
+Clearing ENABLE acts at once. The Rumilly-EQ architecture (section Schedule
+and rates) says at the next window boundary, and this is the earliest one.
+The filling window is abandoned,
 both capture buffers are freed, a transform in progress stops after its
 pipeline drains, the open epoch is discarded, and a solve in progress is
 cancelled. A tap update that has started completes, and one that has not
@@ -334,7 +335,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized from 52%
 utilization counted as cell and macro area over core area. The twelve
-macros take 1.005 mm2. The architecture expected about 0.59 mm2 of cells and
+macros take 1.005 mm2. The Rumilly-EQ architecture (section Floorplan) expected about 0.59 mm2 of cells and
 a core of 2,150 by 1,430 um, but the first synthesis at 12 taps gives
 0.77 mm2 (run place-02), so the core is 3.41 mm2, 2,262 by 1,508 um. RTL
 freeze fixes the outline.

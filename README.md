@@ -67,9 +67,10 @@ Verilator 5, and Python 3 with NumPy, pytest and KLayout's module.
 | `make floorplan` | floorplan, macro placement, pins, scan replacement and power grid |
 | `make place` | global placement, repair, legal placement and placed timing |
 | `make check` | cell counts, density by region and the plan check |
+| `make check-fault` | the plan check on a database with a macro moved, which must fail |
 | `make early` | `signoff --early` on the placed database |
 | `make picture` | the layout picture above |
-| `make ci` | everything CI runs: test, check and early |
+| `make ci` | everything CI runs: test, check, check-fault and early |
 
 The test command for CI is `make ci`, called by `.ci/run`. Results go under
 `build/`, which is best a link to a folder under /var/cache. Each stage runs
