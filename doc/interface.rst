@@ -94,8 +94,14 @@ smp_known and smp_ref are read only on samples with smp_sym high.
 A symbol leaves on sym_valid for each symbol whose completing sample has
 arrived (see the design plan's FIR section). With an unbroken stream this is
 one symbol every two cycles, 68.75 Msym/s at 137.5 MHz. The latency from the
-completing sample at the input pins to the symbol at the output pins is 8
+completing sample at the input pins to the symbol at the output pins is 6
 cycles, within the limit of 10.
+
+Windows are taken from the known runs (see the design plan's Capture
+section). While no solve is running, a window holds the shared butterfly for
+at most 2,750 cycles, so known runs that start at least 2,750 cycles apart are
+all accepted. Closer runs, or runs during a solve's inverse transform, can
+find both capture buffers full and are then dropped and counted.
 
 Registers
 ---------
@@ -218,6 +224,16 @@ Resets
    * - both
      - as rst_core_n alone
      - as presetn alone
+
+Each side leaves its reset a fixed number of its own clock edges after its
+reset pin rises, counted from the first rising edge that sees the pin high.
+The core ignores the sample bus up to the 18th rising edge of clk_core (2 for
+the synchronizer and 16 for the stretch) and takes the sample present at the
+19th, so the delay line restarts from that sample. The APB side holds pready
+low up to the 6th rising edge of pclk (2 and 4), and a transfer already
+waiting then completes at the 7th if its register answers without wait
+states. In silicon a release close to a clock edge can add one edge, because
+the synchronizer then resolves a cycle later.
 
 Where requests meet
 -------------------

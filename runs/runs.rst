@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
+One row for each layout run that decided something; the mutant runs are in
+:doc:`mutants-01`. Slack is at the slow corner
 (setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
 and the limits' uncertainty, on ideal clocks before the tree is built. Area is
 standard-cell area without fill, over the core.

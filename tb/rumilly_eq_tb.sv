@@ -6,9 +6,19 @@ module rumilly_eq_tb;
   localparam int CASE_DEPTH = 1 << 16;
   localparam int APB_TIMEOUT = 400;
   localparam int LATENCY_LIMIT = 10;
-  localparam int STATED_LATENCY = 8;
+  localparam int STATED_LATENCY = 6;
   localparam int UNIT_TAP = 8192;
   localparam int DEFAULT_LAMBDA = 655;
+
+  // Rising edges of each clock after its reset pin rises during which the block still holds
+  // its side in reset (interface specification, Resets).
+  localparam int CORE_RELEASE_EDGES = 18;
+  localparam int APB_RELEASE_EDGES = 6;
+
+  // Known runs this far apart never find both capture buffers full while no solve runs
+  // (interface specification, Sample and symbol streams).
+  localparam int RUN_SPACING = 2750;
+  localparam int RUN_WINDOWS = 50;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STEP = 12'h004;
@@ -175,7 +185,7 @@ module rumilly_eq_tb;
   int fir_tap_q [NUM_TAPS];
 
   // Sample stream
-  typedef enum int {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
+  typedef enum int {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM, SOURCE_RUNS} source_t;
   source_t source = SOURCE_IDLE;
   int case_index = 0;
   bit last_driven_sym = 1'b0;
@@ -187,6 +197,13 @@ module rumilly_eq_tb;
   int burst_kind = 0;
   int burst_i [NUM_TAPS];
   int burst_q [NUM_TAPS];
+  int release_edges = 0;
+  int case_shift = 0;
+  int run_spacing = 0;
+  int run_symbols = 0;
+  bit run_silent = 1'b0;
+  int run_phase = 0;
+  int release_sym_edge = CORE_RELEASE_EDGES;
 
   function automatic int extreme(bit positive);
     return positive ? 511 : -512;
@@ -232,13 +249,23 @@ module rumilly_eq_tb;
           last_driven_sym = !last_driven_sym;
         end else begin
           {smp_valid, smp_sym, smp_known, smp_ref, smp_q, smp_i} = word[24:0];
+          // A weaker signal, the case's samples divided by 2^case_shift and rounded
+          if (case_shift > 0) begin
+            smp_i = 10'((int'($signed(word[9:0])) + (1 << (case_shift - 1))) >>> case_shift);
+            smp_q = 10'((int'($signed(word[19:10])) + (1 << (case_shift - 1))) >>> case_shift);
+          end
           if (word[24]) last_driven_sym = word[23];
           case_index = (case_index + 1 == case_length) ? 0 : case_index + 1;
         end
       end
       SOURCE_RANDOM: begin
         if (burst_left == 0 && random_bursts && burst_countdown > 0) burst_countdown--;
-        if ($urandom_range(99) < random_valid_percent) begin
+        // The sample at rising edge release_sym_edge after a core reset is an smp_sym sample.
+        // At CORE_RELEASE_EDGES a core that starts early sees one symbol more, and one after
+        // it a core that starts late sees one less.
+        if (rst_core_n && release_edges + 2 == release_sym_edge && !last_driven_sym) begin
+          smp_valid = 1'b0;
+        end else if ($urandom_range(99) < random_valid_percent) begin
           smp_valid = 1'b1;
           smp_sym = !last_driven_sym;
           last_driven_sym = !last_driven_sym;
@@ -268,6 +295,18 @@ module rumilly_eq_tb;
           smp_q = 10'($urandom);
         end
       end
+      SOURCE_RUNS: begin
+        // A sample on every cycle and a known run of run_symbols every run_spacing cycles. A
+        // silent stream carries zero samples and one reference point throughout.
+        smp_valid = 1'b1;
+        smp_sym = !last_driven_sym;
+        last_driven_sym = !last_driven_sym;
+        smp_known = smp_sym && run_phase < 2 * run_symbols;
+        smp_ref = run_silent ? 2'b00 : 2'($urandom);
+        smp_i = run_silent ? 10'd0 : 10'($urandom);
+        smp_q = run_silent ? 10'd0 : 10'($urandom);
+        run_phase = (run_phase + 1 == run_spacing) ? 0 : run_phase + 1;
+      end
       default: smp_valid = 1'b0;
     endcase
   endfunction
@@ -286,17 +325,40 @@ module rumilly_eq_tb;
     source = SOURCE_RANDOM;
   endtask
 
+  task automatic stream_runs(int spacing, int symbols, bit silent);
+    run_spacing = spacing;
+    run_symbols = symbols;
+    run_silent = silent;
+    run_phase = 0;
+    source = SOURCE_RUNS;
+  endtask
+
   task automatic stream_idle();
     source = SOURCE_IDLE;
   endtask
 
   // Symbol monitor and reference FIR
+  typedef logic [NUM_TAPS-1:0][9:0] window_t;
+
   typedef struct {
     longint cycle;
     bit check_value;
     int expect_i;
     int expect_q;
+    window_t window_i;
+    window_t window_q;
   } due_t;
+
+  // Symbols recorded across a tap update, judged once both tap sets are known
+  typedef struct {
+    window_t window_i;
+    window_t window_q;
+    int symbol_i;
+    int symbol_q;
+  } recorded_t;
+
+  recorded_t recorded [$];
+  bit record_symbols = 1'b0;
 
   due_t due_queue [$];
   longint core_cycle = 0;
@@ -340,6 +402,12 @@ module rumilly_eq_tb;
     end
   endfunction
 
+  // Rising edges of clk_core since rst_core_n rose
+  always @(posedge clk_core) begin
+    if (!rst_core_n) release_edges = 0;
+    else if (release_edges < CORE_RELEASE_EDGES) release_edges++;
+  end
+
   // Outputs are read and inputs driven at the falling edge of clk_core, half a cycle from the
   // design's sampling edge. A sample driven at fall n is present at the next rising edge, and a
   // symbol read at fall m is present at the rising edge after it, so the latency is m - n.
@@ -350,8 +418,10 @@ module rumilly_eq_tb;
     core_cycle++;
 
     // Outputs. A reset asserted in this time step may not have reached the flops yet, so
-    // sym_valid is judged from the second falling edge of a reset or pause on.
-    if (!rst_core_n || monitor_blank) begin
+    // sym_valid is judged from the second falling edge of a reset or pause on. A sample
+    // driven now is present at rising edge release_edges + 1 after the release, so the
+    // core takes it from release_edges = CORE_RELEASE_EDGES on.
+    if (!rst_core_n || monitor_blank || release_edges < CORE_RELEASE_EDGES) begin
       if (monitor_armed && blank_before && sym_valid) fail("sym_valid high while the core is in reset or its sample bus is ignored");
       clear_history();
       blank_before = 1'b1;
@@ -389,6 +459,9 @@ module rumilly_eq_tb;
           end else if (core_cycle - due.cycle != longint'(latency_seen)) begin
             fail($sformatf("symbol after %0d cycles, earlier ones after %0d", core_cycle - due.cycle, latency_seen));
           end
+          if (record_symbols) begin
+            recorded.push_back('{due.window_i, due.window_q, int'($signed(sym_i)), int'($signed(sym_q))});
+          end
           if (due.check_value) begin
             symbols_checked++;
             if (int'($signed(sym_i)) != due.expect_i || int'($signed(sym_q)) != due.expect_q) begin
@@ -403,7 +476,7 @@ module rumilly_eq_tb;
 
     // Inputs and the bench's own FIR
     drive_sample();
-    if (rst_core_n && !monitor_blank && smp_valid) begin
+    if (rst_core_n && !monitor_blank && release_edges >= CORE_RELEASE_EDGES && smp_valid) begin
       if (input_seen && smp_sym == previous_input_sym) fail("bench stimulus breaks smp_sym alternation");
       previous_input_sym = smp_sym;
       input_seen = 1'b1;
@@ -426,6 +499,10 @@ module rumilly_eq_tb;
         end
         due.cycle = core_cycle;
         due.check_value = fir_check;
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          due.window_i[k] = 10'(history_i[k]);
+          due.window_q[k] = 10'(history_q[k]);
+        end
         due.expect_i = saturate12((sum_i + 1024) >>> 11);
         due.expect_q = saturate12((sum_q + 1024) >>> 11);
         due_queue.push_back(due);
@@ -598,6 +675,19 @@ module rumilly_eq_tb;
     end
   endtask
 
+  task automatic wait_arrived(input int minimum, input real limit_ns, output int arrived);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      read_counter(ADDR_ARRIVED, arrived);
+      if (arrived >= minimum) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("timed out waiting for WINDOWS_ARRIVED to reach %0d (it is %0d)", minimum, arrived));
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_accepted(input int minimum, input real limit_ns, output int accepted);
     real deadline;
     deadline = $realtime + limit_ns;
@@ -689,6 +779,35 @@ module rumilly_eq_tb;
     end
   endfunction
 
+  // A flat transponder at a received level of 1/scale with lambda = 0 gives G = scale in the bins
+  // where the solver divides (0 to 64 and 192 to 255) and 1 in the others. The taps are the
+  // inverse transform of that, saturated to 16 bits.
+  function automatic void expect_flat_at_level(real scale);
+    real tap;
+    real band;
+    int lag;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      lag = k - CENTRE;
+      band = 0.0;
+      for (int b = -64; b <= 64; b++) band += $cos(2.0 * 3.14159265358979 * real'(b * lag) / 256.0);
+      tap = ((lag == 0 ? 256.0 : 0.0) + (scale - 1.0) * band) / 256.0 * real'(UNIT_TAP);
+      expect_i[k] = (tap > 32767.0) ? 32767 : ((tap < -32768.0) ? -32768 : int'(tap));
+      expect_q[k] = 0;
+    end
+  endfunction
+
+  // With no received signal and known runs that fill each window with one point, the
+  // reference has power only in bins 0 and 128 and the cross-spectrum is zero. Bin 0 then
+  // takes G = 0 and every other bin, with zero reference power or no division, 1/(1 + lambda).
+  function automatic void expect_silent_runs(int lambda);
+    real tap;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      tap = ((k == CENTRE ? 256.0 : 0.0) - 1.0) / 256.0 * real'(UNIT_TAP) / (1.0 + real'(lambda) / 65536.0);
+      expect_i[k] = int'(tap);
+      expect_q[k] = 0;
+    end
+  endfunction
+
   function automatic bit taps_equal(logic [31:0] first [NUM_TAPS], logic [31:0] second [NUM_TAPS]);
     for (int k = 0; k < NUM_TAPS; k++) if (first[k] !== second[k]) return 1'b0;
     return 1'b1;
@@ -699,6 +818,48 @@ module rumilly_eq_tb;
       fir_tap_i[k] = part_i(dut_taps[k]);
       fir_tap_q[k] = part_q(dut_taps[k]);
     end
+  endfunction
+
+  function automatic bit symbol_matches(recorded_t symbol, logic [31:0] taps [NUM_TAPS]);
+    longint sum_i;
+    longint sum_q;
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      sum_i += longint'(part_i(taps[k])) * $signed(symbol.window_i[k]) - longint'(part_q(taps[k])) * $signed(symbol.window_q[k]);
+      sum_q += longint'(part_i(taps[k])) * $signed(symbol.window_q[k]) + longint'(part_q(taps[k])) * $signed(symbol.window_i[k]);
+    end
+    return saturate12((sum_i + 1024) >>> 11) == symbol.symbol_i && saturate12((sum_q + 1024) >>> 11) == symbol.symbol_q;
+  endfunction
+
+  // Every symbol recorded across one tap update is formed from the old set or the new one,
+  // and none from the old set follows one from the new set.
+  function automatic void check_swap(logic [31:0] old_taps [NUM_TAPS], logic [31:0] new_taps [NUM_TAPS]);
+    int old_count;
+    int new_count;
+    int both_count;
+    bit old_match;
+    bit new_match;
+    old_count = 0;
+    new_count = 0;
+    both_count = 0;
+    foreach (recorded[n]) begin
+      old_match = symbol_matches(recorded[n], old_taps);
+      new_match = symbol_matches(recorded[n], new_taps);
+      if (old_match && new_match) begin
+        both_count++;
+      end else if (old_match) begin
+        if (new_count > 0) fail($sformatf("symbol %0d of the swap record is formed from the old taps after the new ones", n));
+        old_count++;
+      end else if (new_match) begin
+        new_count++;
+      end else begin
+        fail($sformatf("symbol %0d of the swap record, (%0d, %0d), is formed from neither tap set", n,
+                       recorded[n].symbol_i, recorded[n].symbol_q));
+      end
+    end
+    $display("tap swap: %0d symbols from the old taps, %0d from the new, %0d alike under both", old_count, new_count, both_count);
+    check(old_count > 0 && new_count > 0, "the tap swap did not fall within the recorded symbols");
   endfunction
 
   // Resets
@@ -715,17 +876,6 @@ module rumilly_eq_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     wait_core_readable(5000.0);
-    set_unit_taps();
-    monitor_blank = 1'b0;
-  endtask
-
-  // After a core reset the stream keeps running through the release, then pauses so that
-  // the bench's delay line restarts empty, as the design's does. The caller resumes it.
-  task automatic pause_after_core_reset();
-    monitor_blank = 1'b1;
-    wait_core(6);
-    stream_idle();
-    wait_core(60);
     set_unit_taps();
     monitor_blank = 1'b0;
   endtask
@@ -822,6 +972,7 @@ module rumilly_eq_tb;
     int updates_later;
     int arrived;
     logic [31:0] status;
+    logic [31:0] taps_reset [NUM_TAPS];
     logic [31:0] taps_halted [NUM_TAPS];
     load_case("channel");
     power_on();
@@ -830,11 +981,19 @@ module rumilly_eq_tb;
     read_counter(ADDR_ARRIVED, arrived);
     check(arrived == 0, "windows arrived while ENABLE was clear");
 
+    // One update on the case's stream, every symbol recorded until HALTED
+    read_taps(updates);
+    taps_reset = dut_taps;
+    recorded.delete();
+    record_symbols = 1'b1;
     configure(0, 2, DEFAULT_LAMBDA, 1'b1);
     stream_case();
     wait_tap_updates(1, 1.0e6, updates);
     disable_and_halt();
+    record_symbols = 1'b0;
     read_taps(updates);
+    check(updates == 1, $sformatf("%0d tap updates before HALTED, expected one", updates));
+    check_swap(taps_reset, dut_taps);
     expect_model();
     check_taps("channel taps against the model", tolerance);
     taps_halted = dut_taps;
@@ -890,6 +1049,28 @@ module rumilly_eq_tb;
     expect_flat_at_big_lambda();
     step_expectation(converged, 7);
     check_taps("one update at STEP 7 toward the large lambda", 2.0);
+
+    // The same stream 18 dB weaker with lambda = 0, which takes the inverse transform through
+    // gains of 8 and the centre tap into saturation
+    disable_and_halt();
+    case_shift = 3;
+    configure(0, 2, 0, 1'b1);
+    wait_tap_updates(updates + 1, 1.0e6, updates);
+    read_taps(updates);
+    expect_flat_at_level(8.0);
+    // The unit level's allowance of 41 LSB grows with the gain of 8.
+    check_taps("flat taps at 1/8 of the unit level with lambda 0", 8.0 * 41.0);
+
+    // No signal at all, with whole windows of known symbols. The stream starts after ENABLE,
+    // so that the first window opens at the start of a run.
+    disable_and_halt();
+    stream_idle();
+    configure(0, 2, DEFAULT_LAMBDA, 1'b1);
+    stream_runs(RUN_SPACING, 128, 1'b1);
+    wait_tap_updates(updates + 1, 1.0e6, updates);
+    read_taps(updates);
+    expect_silent_runs(DEFAULT_LAMBDA);
+    check_taps("taps with no received signal", 2.0);
   endtask
 
   // Window accounting and epoch extension while the solver is busy
@@ -901,6 +1082,7 @@ module rumilly_eq_tb;
     int dropped;
     int extended;
     int extended_at_start;
+    int dropped_later;
     load_case("flat");
     power_on();
     configure(0, 1, DEFAULT_LAMBDA, 1'b1);
@@ -918,6 +1100,16 @@ module rumilly_eq_tb;
     wait_core(3000);
     read_counter(ADDR_ARRIVED, arrived_later);
     check(arrived_later == arrived, "windows arrived while ENABLE was clear");
+
+    // Known runs RUN_SPACING cycles apart are all accepted while no solve is due.
+    write_register(ADDR_EPOCH_LEN, 32'd1024);
+    stream_runs(RUN_SPACING, 8, 1'b0);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_arrived(arrived + RUN_WINDOWS, real'(RUN_WINDOWS + 2) * real'(RUN_SPACING) * core_period_ns, arrived_later);
+    read_counter(ADDR_DROPPED, dropped_later);
+    $display("known runs every %0d cycles: %0d windows arrived, %0d dropped", RUN_SPACING, arrived_later - arrived,
+             dropped_later - dropped);
+    check(dropped_later == dropped, $sformatf("windows dropped with known runs every %0d cycles", RUN_SPACING));
   endtask
 
   // ENABLE cleared during a solve, taps frozen once halted, updates resume when it is set
@@ -930,6 +1122,9 @@ module rumilly_eq_tb;
     logic [31:0] status;
     logic [31:0] previous_status;
     real deadline;
+    real solve_start;
+    real solve_length;
+    int counter;
     load_case("channel");
     power_on();
     configure(0, 2, DEFAULT_LAMBDA, 1'b1);
@@ -987,6 +1182,33 @@ module rumilly_eq_tb;
     read_taps(updates);
     expect_model();
     check_taps("channel taps after ENABLE was set again", tolerance);
+
+    // ENABLE cleared during the inverse transform at the end of a solve. The stream stops
+    // whenever a solve starts, so that no window waits for the butterfly and every solve of
+    // this stream takes the same time. The first one times the second, which is cleared
+    // about 1,000 cycles before its end, within its inverse transform of about 2,150.
+    wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "the next solve");
+    solve_start = $realtime;
+    stream_idle();
+    wait_status(SOLVER_BUSY, 32'h0, 1.0e6, "the end of the solve");
+    solve_length = $realtime - solve_start;
+    read_counter(ADDR_TAP_UPDATES, updates);
+    stream_case();
+    wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "the solve to be cancelled");
+    solve_start = $realtime;
+    stream_idle();
+    if (solve_start + solve_length - 1000.0 * core_period_ns > $realtime)
+      #(solve_start + solve_length - 1000.0 * core_period_ns - $realtime);
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 100000.0, "HALTED after ENABLE cleared during an inverse transform");
+    read_counter(ADDR_TAP_UPDATES, counter);
+    $display("solve of %0.0f ns cleared %0.0f ns before its end", solve_length, 1000.0 * core_period_ns);
+    check(counter == updates, "the solve cancelled in its inverse transform still updated the taps");
+
+    // The butterfly serves windows again once ENABLE is set.
+    write_register(ADDR_CTRL, 32'h1);
+    stream_case();
+    wait_tap_updates(updates + 1, 1.0e6, counter);
   endtask
 
   // Core reset alone in mid-traffic
@@ -997,6 +1219,7 @@ module rumilly_eq_tb;
     int waits;
     int updates;
     int counter;
+    longint checked_before;
 
     // A core-backed read waiting when the reset starts ends with PSLVERR or the value held before.
     if (read_waiting) begin
@@ -1021,12 +1244,20 @@ module rumilly_eq_tb;
     // During the reset
     expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS read during the core reset");
     expect_error(1'b0, ADDR_TAP_UPDATES, 32'h0, "TAP_UPDATES read during the core reset");
-    expect_error(1'b0, ADDR_TAP + 12'(4 * CENTRE), 32'h0, "TAP[8] read during the core reset");
+    expect_error(1'b0, ADDR_TAP + 12'(4 * CENTRE), 32'h0, $sformatf("TAP[%0d] read during the core reset", CENTRE));
     expect_register(ADDR_CTRL, 32'h1, "CTRL during the core reset");
     expect_register(ADDR_STEP, 32'h0, "STEP during the core reset");
     expect_register(ADDR_EPOCH_LEN, 32'h1, "EPOCH_LEN during the core reset");
     expect_register(ADDR_LAMBDA, 32'(BIG_LAMBDA), "LAMBDA during the core reset");
     expect_register(ADDR_INFO, 32'(NUM_TAPS), "INFO during the core reset");
+
+    // A full stream without known symbols runs on through the release. Every symbol is
+    // checked under unit taps, from the first sample that the core takes.
+    set_unit_taps();
+    stream_random(100, 0, 1'b1);
+    checked_before = symbols_checked;
+    fir_check = 1'b1;
+    monitor_blank = 1'b0;
     wait_pclk(10);
 
     // Release with an access in the first pclk cycle after it.
@@ -1037,13 +1268,10 @@ module rumilly_eq_tb;
     pwrite = 1'b0;
     paddr = ADDR_TAP + 12'(4 * CENTRE);
     pstrb = 4'b0000;
-    fork
-      pause_after_core_reset();
-    join_none
     @(negedge pclk);
     penable = 1'b1;
     apb_complete("read in the first pclk cycle after the core reset", APB_TIMEOUT, data, error, waits);
-    if (!error) check(data == 32'(UNIT_TAP), $sformatf("TAP[8] read at the core reset's end returned 0x%08h", data));
+    if (!error) check(data == 32'(UNIT_TAP), $sformatf("TAP[%0d] read at the core reset's end returned 0x%08h", CENTRE, data));
 
     // After the reset, with the stream paused: cleared counters, unit taps, registers kept.
     wait_core_readable(5000.0);
@@ -1061,13 +1289,13 @@ module rumilly_eq_tb;
     check_taps("taps after the core reset", 0.0);
     expect_register(ADDR_CTRL, 32'h1, "CTRL after the core reset");
     expect_register(ADDR_LAMBDA, 32'(BIG_LAMBDA), "LAMBDA after the core reset");
-    wait (!monitor_blank);
-    source = SOURCE_CASE;
 
-    // Unit taps on the stream, well before the first update can happen
-    fir_check = 1'b1;
+    // Unit taps on the case's stream, well before the first update can happen
+    stream_case();
     wait_core(2000);
     fir_check = 1'b0;
+    $display("core reset: %0d symbols checked from the release on", symbols_checked - checked_before);
+    check(symbols_checked - checked_before > 1000, "too few symbols checked after the core reset");
 
     // The core runs on the programmed configuration again.
     wait_status(HALTED, 32'h0, 20000.0, "HALTED low with the programmed ENABLE after the core reset");
@@ -1096,7 +1324,9 @@ module rumilly_eq_tb;
     wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "a solve in progress");
     core_reset_cycle(1'b0, 0, 1'b1);
 
-    // One more write, an even count, and a reset with a core-backed read waiting.
+    // One more write, an even count, and a reset with a core-backed read waiting. The first
+    // sample that the core takes after this release is an smp_sym sample.
+    release_sym_edge = CORE_RELEASE_EDGES + 1;
     write_register(ADDR_STEP, 32'h0);
     read_counter(ADDR_TAP_UPDATES, updates);
     core_reset_cycle(1'b1, updates, 1'b0);
@@ -1126,7 +1356,11 @@ module rumilly_eq_tb;
     @(negedge pclk);
     penable = 1'b1;
     apb_complete("access in the first pclk cycle after presetn", APB_TIMEOUT, data, error, waits);
+    $display("access begun at the release of presetn: pready at rising edge %0d of pclk after it", waits + 1);
     check(!error, "access in the first pclk cycle after presetn ended with PSLVERR");
+    if (!core_backed_first) check(waits + 1 == APB_RELEASE_EDGES + 1,
+                                  $sformatf("CTRL read begun at the release of presetn ended at pclk edge %0d after it, expected %0d",
+                                            waits + 1, APB_RELEASE_EDGES + 1));
     if (!core_backed_first) check(data == 32'h0, $sformatf("CTRL read 0x%08h right after presetn", data));
     else check((data & ~32'h7) == 0, $sformatf("STATUS read 0x%08h right after presetn", data));
 
@@ -1176,7 +1410,7 @@ module rumilly_eq_tb;
 
   // Transfers that start with psel and penable already high when presetn is released
   task automatic unannounced_transfer(bit write, logic [11:0] address, logic [31:0] data, bit during_reset,
-                                      bit check_value, logic [31:0] expected);
+                                      bit check_value, logic [31:0] expected, bit timed);
     int waits;
     logic [31:0] read_data;
     bit error;
@@ -1193,7 +1427,11 @@ module rumilly_eq_tb;
       presetn = 1'b1;
     end
     apb_complete("transfer begun with psel and penable high at the release of presetn", 40, read_data, error, waits);
+    $display("transfer waiting at the release of presetn: pready at rising edge %0d of pclk after it", waits);
     check(!error, "transfer begun in the first cycle after presetn ended with PSLVERR");
+    if (timed) check(waits == APB_RELEASE_EDGES + 1,
+                     $sformatf("transfer waiting at the release of presetn ended at pclk edge %0d after it, expected %0d",
+                               waits, APB_RELEASE_EDGES + 1));
     if (!write && check_value) check(read_data == expected, $sformatf("read 0x%08h right after presetn, expected 0x%08h", read_data, expected));
   endtask
 
@@ -1210,7 +1448,7 @@ module rumilly_eq_tb;
     rst_core_n = 1'b1;
 
     // Power-on release with a read already in its access phase
-    unannounced_transfer(1'b0, ADDR_INFO, 32'h0, 1'b0, 1'b1, 32'(NUM_TAPS));
+    unannounced_transfer(1'b0, ADDR_INFO, 32'h0, 1'b0, 1'b1, 32'(NUM_TAPS), 1'b1);
     expect_register(ADDR_LAMBDA, 32'(DEFAULT_LAMBDA), "LAMBDA after the first transfer");
     wait_core_readable(5000.0);
     set_unit_taps();
@@ -1223,18 +1461,18 @@ module rumilly_eq_tb;
     @(negedge pclk);
     presetn = 1'b0;
     wait_pclk(3);
-    unannounced_transfer(1'b1, ADDR_LAMBDA, 32'h1234, 1'b1, 1'b0, 32'h0);
+    unannounced_transfer(1'b1, ADDR_LAMBDA, 32'h1234, 1'b1, 1'b0, 32'h0, 1'b1);
     expect_register(ADDR_LAMBDA, 32'h1234, "LAMBDA written by a transfer begun during presetn");
     @(negedge pclk);
     presetn = 1'b0;
     wait_pclk(5);
-    unannounced_transfer(1'b1, ADDR_CTRL, 32'h1, 1'b0, 1'b0, 32'h0);
+    unannounced_transfer(1'b1, ADDR_CTRL, 32'h1, 1'b0, 1'b0, 32'h0, 1'b1);
     expect_register(ADDR_CTRL, 32'h1, "CTRL written in the first cycle after presetn");
     wait_status(HALTED, 32'h0, 100000.0, "HALTED low once ENABLE was written after presetn");
     @(negedge pclk);
     presetn = 1'b0;
     wait_pclk(5);
-    unannounced_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b0, 1'b0, 32'h0);
+    unannounced_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b0, 1'b0, 32'h0, 1'b0);
     expect_register(ADDR_CTRL, 32'h0, "CTRL after the last presetn");
     wait_status(HALTED, HALTED, 200000.0, "HALTED after presetn cleared ENABLE");
   endtask

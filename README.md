@@ -46,8 +46,9 @@ Open:
 - The placed cell count is about twice the planned 32,000 even at the smallest
   tap count. The FIR, the butterfly and the solver each map to 1.6 to 2 times
   their estimates, and every flop is a scan flop with a reset.
-- Mutants: 21 of 30 caught over all modules (85% needed); listed in
-  signoff/pending.
+- Mutants: 25 of 30 caught over all modules (85% needed) and 20 of 20 in
+  control logic. The five survivors change no output by the reasoning in
+  runs/mutants-01.rst, and the item stays in signoff/pending.
 - Clock trees, scan stitching, hold repair, routing, GDS, power and IR drop,
   DRC and LVS, and the full sign-off run.
 - The outline (core 2,262 by 1,508 um) follows the cell area at 52% until
