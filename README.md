@@ -53,6 +53,9 @@ Open:
   DRC and LVS, and the full sign-off run.
 - The outline (core 2,262 by 1,508 um) follows the cell area at 52% until
   RTL freeze.
+- The flow's supply check did not fail on a grid with straps removed
+  (runs/flow-checks-01), and the unconstrained-endpoint check has not been
+  tried on a bad input.
 
 ## Building
 
