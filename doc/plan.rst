@@ -474,6 +474,65 @@ with windows. The inverse FFT issues one butterfly every two cycles, about
 8 x 264 = 2,110 cycles, and the per-bin pass of the solver about 43 cycles a
 bin, 11,000 in all.
 
+Size
+----
+
+NUM_TAPS is set from the placed cell count (standard cells without fill or
+taps), with ties and buffers reported beside it. At 16 taps the design
+placed at 73,411 cells (59,058 logic), and at 12 taps at 62,987 (51,327
+logic), so NUM_TAPS is 12, the bottom of its range, and the count stays about
+twice the 32,000 of the estimate. The table corrects the architecture's
+estimates with each unit mapped alone to the slow library at 16 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Mapped
+     - Flops
+   * - eq_fir
+     - 16,000
+     - 25,267 (19,063 at 12 taps)
+     - 2,058
+   * - eq_butterfly
+     - 4,000
+     - 7,407
+     - 565
+   * - eq_solver
+     - 4,500
+     - 6,996
+     - 959
+   * - eq_capture
+     - 1,500
+     - 2,935
+     - 450
+   * - eq_tap_loop
+     - 2,500
+     - 2,054
+     - 626
+   * - eq_fft
+     - 2,500
+     - 2,214
+     - 472
+   * - eq_accum
+     - 1,500
+     - 1,709
+     - 526
+   * - eq_apb_regs
+     - 1,000
+     - 828
+     - 202
+   * - eq_sched
+     - 500
+     - 681
+     - 143
+
+The FIR's 32 exact 10 by 16 products give about 2,700 partial-product bits,
+and the kit has no full-adder cell, so each bit costs about five cells. Every
+flop is a scan flop with a reset pin, and the flops are about 40% of the cell
+area.
+
 Clocks, resets and crossings
 ----------------------------
 
