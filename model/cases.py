@@ -33,6 +33,9 @@ SEED = 20250
 FLAT = (0, [1.0])
 RIPPLE = (-1, [0.06 - 0.03j, 1.0, -0.18 + 0.09j, 0.08 - 0.05j, -0.03 + 0.02j])
 TRANSPONDER = (-2, [0.03 + 0.02j, -0.08 + 0.04j, 1.0, 0.15 - 0.1j, -0.07 + 0.03j, 0.03 - 0.01j])
+# 18 dB below the unit level, with an echo of 0.6 one symbol later
+WEAK_ECHO = (0, [0.125, 0.0, 0.075])
+LARGEST_LAMBDA = 65535
 
 BLOCK_PERIODS_WITH_OFFSET = 107
 NOISE_DEVIATION = 0.03
@@ -81,6 +84,7 @@ def build_cases():
     ripple = stimulus.insert_gaps(ripple, gaps, generator)
     offset = block_stream(np.random.default_rng(SEED + 1), RIPPLE, BLOCK_PERIODS_WITH_OFFSET, offset_hz)
     workload = frame_stream(generator, TRANSPONDER, NOISE_DEVIATION)
+    weak = block_stream(np.random.default_rng(SEED + 3), WEAK_ECHO)
 
     return [
         Case(
@@ -114,6 +118,14 @@ def build_cases():
             workload,
             Configuration(num_taps=NUM_TAPS, step=0, epoch_length=8, lambda_code=655),
             False,
+        ),
+        Case(
+            "weak",
+            "transponder 18 dB below the unit level with an echo of 0.6 one symbol later, the flat "
+            "case's block structure, and the largest lambda, which outweighs |H|^2 in every bin",
+            weak,
+            Configuration(num_taps=NUM_TAPS, step=0, epoch_length=2, lambda_code=LARGEST_LAMBDA),
+            True,
         ),
     ]
 

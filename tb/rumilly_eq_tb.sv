@@ -203,6 +203,7 @@ module rumilly_eq_tb;
   int run_symbols = 0;
   bit run_silent = 1'b0;
   int run_phase = 0;
+  longint run_start_cycle = 0;
   int release_sym_edge = CORE_RELEASE_EDGES;
 
   function automatic int extreme(bit positive);
@@ -298,6 +299,7 @@ module rumilly_eq_tb;
       SOURCE_RUNS: begin
         // A sample on every cycle and a known run of run_symbols every run_spacing cycles. A
         // silent stream carries zero samples and one reference point throughout.
+        if (run_phase == 0) run_start_cycle = core_cycle;
         smp_valid = 1'b1;
         smp_sym = !last_driven_sym;
         last_driven_sym = !last_driven_sym;
@@ -599,6 +601,56 @@ module rumilly_eq_tb;
     int waits;
     apb_transfer(write, address, data, 4'b1111, 1'b0, ignored, error, waits);
     if (!error) fail($sformatf("%s: %s of 0x%03h ended without PSLVERR", what, write ? "write" : "read", address));
+  endtask
+
+  // Transfers back to back: each setup phase is driven right after the pclk edge at which the
+  // previous transfer completed, with no idle cycle between them.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+  } transfer_t;
+
+  task automatic apb_back_to_back(transfer_t transfers [$]);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    @(negedge pclk);
+    foreach (transfers[n]) begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = transfers[n].write;
+      paddr = transfers[n].address;
+      pwdata = transfers[n].write ? transfers[n].data : 32'($urandom);
+      pstrb = transfers[n].write ? 4'b1111 : 4'b0000;
+      pprot = 3'($urandom);
+      @(negedge pclk);
+      penable = 1'b1;
+      waits = 0;
+      while (!pready) begin
+        @(negedge pclk);
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("back-to-back transfer %0d to 0x%03h never completed", n, transfers[n].address));
+          break;
+        end
+      end
+      read_data = prdata;
+      error = pslverr;
+      if (error != transfers[n].error)
+        fail($sformatf("back-to-back %s of 0x%03h (transfer %0d) ended with PSLVERR %0b, expected %0b",
+                       transfers[n].write ? "write" : "read", transfers[n].address, n, error, transfers[n].error));
+      if (!transfers[n].write && !transfers[n].error && read_data !== transfers[n].data)
+        fail($sformatf("back-to-back read of 0x%03h (transfer %0d) returned 0x%08h, expected 0x%08h",
+                       transfers[n].address, n, read_data, transfers[n].data));
+      if (!transfers[n].error && config_register(transfers[n].address) && waits != 0)
+        fail($sformatf("back-to-back access to 0x%03h (transfer %0d) took %0d wait states", transfers[n].address, n, waits));
+      @(negedge pclk);
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
   endtask
 
   // Core waits and register polling
@@ -1071,6 +1123,18 @@ module rumilly_eq_tb;
     read_taps(updates);
     expect_silent_runs(DEFAULT_LAMBDA);
     check_taps("taps with no received signal", 2.0);
+
+    // A weak transponder with an echo and the largest lambda, which outweighs |H|^2 in every bin
+    disable_and_halt();
+    stream_idle();
+    load_case("weak");
+    case_shift = 0;
+    configure(0, 2, BIG_LAMBDA, 1'b1);
+    stream_case();
+    wait_tap_updates(updates + 1, 1.0e6, updates);
+    read_taps(updates);
+    expect_model();
+    check_taps("weak taps with the largest lambda against the model", tolerance);
   endtask
 
   // Window accounting and epoch extension while the solver is busy
@@ -1125,6 +1189,7 @@ module rumilly_eq_tb;
     real solve_start;
     real solve_length;
     int counter;
+    logic [31:0] taps_cancelled [NUM_TAPS];
     load_case("channel");
     power_on();
     configure(0, 2, DEFAULT_LAMBDA, 1'b1);
@@ -1209,6 +1274,50 @@ module rumilly_eq_tb;
     write_register(ADDR_CTRL, 32'h1);
     stream_case();
     wait_tap_updates(updates + 1, 1.0e6, counter);
+
+    // ENABLE cleared while a captured window waits for the butterfly that the inverse transform
+    // holds. Two solves start from a paused stream, the first to time them. In the second the
+    // stream comes back 1,900 cycles before the end, after the inverse transform has taken the
+    // butterfly, so the next window is captured behind it.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      stream_idle();
+      wait_status(SOLVER_BUSY | WINDOW_PENDING, 32'h0, 1.0e6, "no solve and no window waiting with the stream paused");
+      stream_case();
+      wait_status(SOLVER_BUSY, SOLVER_BUSY, 1.0e6, "a solve from a paused stream");
+      solve_start = $realtime;
+      stream_idle();
+      if (attempt == 0) begin
+        wait_status(SOLVER_BUSY, 32'h0, 1.0e6, "the end of the timing solve");
+        solve_length = $realtime - solve_start;
+      end
+    end
+    read_counter(ADDR_TAP_UPDATES, updates);
+    if (solve_start + solve_length - 1900.0 * core_period_ns > $realtime)
+      #(solve_start + solve_length - 1900.0 * core_period_ns - $realtime);
+    stream_case();
+    if (solve_start + solve_length - 1250.0 * core_period_ns > $realtime)
+      #(solve_start + solve_length - 1250.0 * core_period_ns - $realtime);
+    read_status(status);
+    check((status & (SOLVER_BUSY | WINDOW_PENDING)) == (SOLVER_BUSY | WINDOW_PENDING),
+          $sformatf("STATUS 0x%08h late in the inverse transform, expected a solve and a waiting window", status));
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(HALTED, HALTED, 100000.0, "HALTED after ENABLE cleared with a window waiting for the butterfly");
+    read_status(status);
+    check(status == HALTED, $sformatf("STATUS 0x%08h after a waiting window was discarded, expected only HALTED", status));
+    read_counter(ADDR_TAP_UPDATES, counter);
+    check(counter == updates, "the solve cancelled with a window waiting behind it still updated the taps");
+    read_taps(counter);
+    taps_cancelled = dut_taps;
+    wait_core(3000);
+    read_taps(counter);
+    check(counter == updates && taps_equal(taps_cancelled, dut_taps), "taps moved while halted");
+
+    // A fresh epoch from the running stream reaches the model's taps again.
+    write_register(ADDR_CTRL, 32'h1);
+    wait_tap_updates(updates + 1, 1.0e6, counter);
+    read_taps(counter);
+    expect_model();
+    check_taps("channel taps after a window waiting for the butterfly was discarded", tolerance);
   endtask
 
   // Core reset alone in mid-traffic
@@ -1484,6 +1593,7 @@ module rumilly_eq_tb;
     logic [11:0] mapped [NUM_TAPS + 11];
     int count;
     bit is_mapped;
+    transfer_t burst [$];
     power_on();
 
     // Reset values
@@ -1604,6 +1714,36 @@ module rumilly_eq_tb;
     for (int k = 0; k < NUM_TAPS; k++)
       expect_register(ADDR_TAP + 12'(4 * k), (k == CENTRE) ? 32'(UNIT_TAP) : 32'h0, $sformatf("TAP[%0d] after failed writes", k));
 
+    // Back to back: writes read straight after, core-backed reads of different addresses in a
+    // row, and errors between them
+    burst.delete();
+    burst.push_back('{1'b1, ADDR_STEP, 32'h9, 1'b0});
+    burst.push_back('{1'b0, ADDR_STEP, 32'h9, 1'b0});
+    burst.push_back('{1'b1, ADDR_LAMBDA, 32'h1357, 1'b0});
+    burst.push_back('{1'b0, ADDR_TAP + 12'(4 * CENTRE), 32'(UNIT_TAP), 1'b0});
+    burst.push_back('{1'b0, ADDR_TAP, 32'h0, 1'b0});
+    burst.push_back('{1'b0, ADDR_STATUS, HALTED, 1'b0});
+    burst.push_back('{1'b0, ADDR_LAMBDA, 32'h1357, 1'b0});
+    burst.push_back('{1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 1'b1});
+    burst.push_back('{1'b0, ADDR_INFO, 32'(NUM_TAPS), 1'b0});
+    burst.push_back('{1'b0, 12'h02C, 32'h0, 1'b1});
+    burst.push_back('{1'b1, ADDR_EPOCH_LEN, 32'h0, 1'b0});
+    burst.push_back('{1'b0, ADDR_EPOCH_LEN, 32'h1, 1'b0});
+    burst.push_back('{1'b0, ADDR_TAP_UPDATES, 32'h0, 1'b0});
+    burst.push_back('{1'b1, ADDR_STEP + 12'h1, 32'hFFFF_FFFF, 1'b1});
+    burst.push_back('{1'b0, ADDR_STEP, 32'h9, 1'b0});
+    burst.push_back('{1'b0, ADDR_TAP + 12'(4 * (CENTRE - 1)), 32'h0, 1'b0});
+    burst.push_back('{1'b0, ADDR_TAP + 12'(4 * CENTRE), 32'(UNIT_TAP), 1'b0});
+    burst.push_back('{1'b0, ADDR_STATUS + 12'h2, 32'h0, 1'b1});
+    burst.push_back('{1'b1, ADDR_STEP, 32'h3, 1'b0});
+    burst.push_back('{1'b1, ADDR_EPOCH_LEN, 32'd5, 1'b0});
+    burst.push_back('{1'b1, ADDR_LAMBDA, 32'h0321, 1'b0});
+    burst.push_back('{1'b0, ADDR_CTRL, 32'h0, 1'b0});
+    apb_back_to_back(burst);
+    expect_register(ADDR_STEP, 32'h3, "STEP after the back-to-back transfers");
+    expect_register(ADDR_EPOCH_LEN, 32'd5, "EPOCH_LEN after the back-to-back transfers");
+    expect_register(ADDR_LAMBDA, 32'h0321, "LAMBDA after the back-to-back transfers");
+
     // ENABLE reaches the core, and the last of quick writes wins.
     write_register(ADDR_CTRL, 32'h1);
     wait_status(HALTED, 32'h0, 10000.0, "HALTED low after ENABLE set");
@@ -1670,6 +1810,73 @@ module rumilly_eq_tb;
     end
     $display("EPOCH_LEN written after %0d windows; the solver started after %0d", accepted_at_write, accepted);
     check(accepted >= accepted_at_write + LENGTH - 2, "the epoch was not restarted by the write to EPOCH_LEN");
+    epoch_restart_in_pass();
+  endtask
+
+  // EPOCH_LEN written while a window is in its cross-spectrum pass. That window completes, and
+  // the next one to start its pass is the first of the new epoch, so the solve follows the
+  // pass of the window LENGTH runs later. Runs come far enough apart that one window at a time
+  // is in flight and each is accepted as its run starts.
+  task automatic epoch_restart_in_pass();
+    localparam int LENGTH = 2;
+    localparam int SPACING = 4000;
+    logic [31:0] status;
+    bit pending_seen;
+    longint run_start;
+    longint pass_end;
+    int accepted;
+    int accepted_in_pass;
+    real deadline;
+    disable_and_halt();
+    stream_idle();
+    write_register(ADDR_EPOCH_LEN, 32'd1024);
+    write_register(ADDR_CTRL, 32'h1);
+    stream_runs(SPACING, 8, 1'b0);
+    read_counter(ADDR_ACCEPTED, accepted);
+    wait_accepted(accepted + 2, 4.0 * real'(SPACING) * core_period_ns, accepted);
+
+    // WINDOW_PENDING falls when the window's pass ends, which times the pass from its run start.
+    pending_seen = 1'b0;
+    deadline = $realtime + 2.0 * real'(SPACING) * core_period_ns;
+    forever begin
+      run_start = run_start_cycle;
+      read_status(status);
+      if ((status & WINDOW_PENDING) != 0) pending_seen = 1'b1;
+      else if (pending_seen) break;
+      if ($realtime > deadline) begin
+        fail("WINDOW_PENDING did not fall after a window was captured");
+        break;
+      end
+    end
+    pass_end = core_cycle - run_start;
+    check(pass_end < longint'(SPACING), $sformatf("a window's pass ended %0d cycles after its run started", pass_end));
+
+    // The write lands in the middle of the next window's pass, which takes about 512 cycles.
+    run_start = run_start_cycle;
+    while (run_start_cycle == run_start) @(negedge clk_core);
+    run_start = run_start_cycle;
+    wait_core(300);
+    read_counter(ADDR_ACCEPTED, accepted_in_pass);
+    while (core_cycle < run_start + pass_end - 300) @(negedge clk_core);
+    write_register(ADDR_EPOCH_LEN, 32'(LENGTH));
+
+    deadline = $realtime + real'((LENGTH + 2) * SPACING) * core_period_ns;
+    forever begin
+      read_status(status);
+      read_counter(ADDR_ACCEPTED, accepted);
+      if ((status & SOLVER_BUSY) != 0) break;
+      if ($realtime > deadline) begin
+        fail("no solve after EPOCH_LEN was written during a pass");
+        break;
+      end
+    end
+    $display("EPOCH_LEN %0d written %0d cycles after the start of window %0d, whose pass ends about %0d cycles after it; the solver started after window %0d",
+             LENGTH, pass_end - 300, accepted_in_pass, pass_end, accepted);
+    check(accepted == accepted_in_pass + LENGTH,
+          $sformatf("EPOCH_LEN written during the pass of window %0d: the solve followed window %0d, expected %0d",
+                    accepted_in_pass, accepted, accepted_in_pass + LENGTH));
+    disable_and_halt();
+    stream_idle();
   endtask
 
   //---------------------------------------------------------------------------------------------
@@ -1684,7 +1891,8 @@ module rumilly_eq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     case (test_name)
       "workload": watchdog_ns = 2.0e6;
-      "fir", "offset", "windows", "flat", "enable", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
+      "fir", "offset", "windows", "flat", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
+      "enable": watchdog_ns = 2.0e6;
       "apbstart", "registers": watchdog_ns = 0.3e6;
       default: begin
         fail({"unknown test ", test_name});

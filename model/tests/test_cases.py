@@ -2,12 +2,15 @@ import subprocess
 import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
-from model import cases
+from model import cases, solver
+from model.accumulator import Bank
+from model.rumilly_eq_model import WindowProcessor
 
 ROOT = Path(__file__).resolve().parents[2]
-NAMES = ["flat", "channel", "offset", "workload"]
+NAMES = ["flat", "channel", "offset", "workload", "weak"]
 
 
 @pytest.fixture(scope="module")
@@ -44,6 +47,20 @@ def test_flat_case_is_a_scaled_unit_impulse(generated):
     centre = cases.NUM_TAPS // 2
     assert abs(real[centre] - 8111) <= 8
     assert max(abs(value) for value in real[:centre] + real[centre + 1:]) <= 8
+
+
+def test_weak_case_lambda_outweighs_the_response():
+    case = next(case for case in cases.build_cases() if case.name == "weak")
+    samples, _ = case.stream.valid_only()
+    bank = Bank()
+    for _ in range(case.configuration.epoch_length):
+        bank.add(*WindowProcessor(samples).products(0))
+    power = np.asarray(bank.power, dtype=float)
+    divided = solver.DIVIDED & (power > 0)
+    cross = np.asarray(bank.cross_re, dtype=float) + 1j * np.asarray(bank.cross_im, dtype=float)
+    response = cross[divided] * (solver.WEIGHT[divided] / solver.WEIGHT_ONE) / power[divided]
+    assert np.count_nonzero(divided) > 100
+    assert np.max(np.abs(response) ** 2) < 0.1 * case.configuration.lambda_code / solver.LAMBDA_ONE
 
 
 @pytest.mark.parametrize("name", NAMES)
