@@ -45,7 +45,7 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rumilly_eq_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rumilly_eq_flow.sdc"]},
   "goal": {"figure": "bench_msym_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -78,7 +78,7 @@ Ports
    * - scan_out[7:0]
      - out
      - both
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, low while scan_mode is low
 
 The sample bus is registered at the pins and every output comes from a flop.
 pprot is not used, because the block treats every access alike.

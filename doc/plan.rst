@@ -605,7 +605,10 @@ Modes
 Scan is full scan in eight chains. Chains 0 to 6 hold clk_core registers and
 chain 7 the pclk registers, so no lockup latch is needed. No chain ends on a
 synchronizer's first stage. The scan ports are declared in the RTL, with
-scan_out tied low until the chains are stitched.
+scan_out tied low there. The flow stitches the chains by location after
+global placement and gates each scan_out with scan_mode, because most chains
+end on a datapath flop without reset, whose output would otherwise leave the
+block unknown after reset. scan_out is so low in functional use.
 
 Unit interfaces
 ---------------

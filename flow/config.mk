@@ -9,7 +9,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # Sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/rumilly_eq_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rumilly_eq_flow.sdc
 
 # Kit SRAMs, all four from the PDK. The platform's own copies of two of them
 # give DOUT's max_capacitance in farads where the unit is pF.

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 # Global placement
 global_placement -density 0.60 -routability_driven -timing_driven
 
+# Scan chains
+# Seven chains on clk_core and one on pclk, so that no chain mixes clocks.
+source $::env(FLOW_DIR)/scan_chains.tcl
+stitch_scan_chains {clk_core clk_core clk_core clk_core clk_core clk_core clk_core pclk} 15.0
+
 # Ties
 # Synthesis leaves one tie cell for each constant, and the resizer's own
 # repair gives every load a tie of its own. Instead the loads are shared out in
@@ -77,44 +82,15 @@ share_ties sg13g2_tiehi L_HI
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-# Legal placement
-# The detailed placer treats every blockage as hard and would empty the
-# pin-edge strips and ECO areas, which the global placer filled only to their
-# densities. Those blockages are set aside while it runs and the placement
-# is checked, and then restored for the later stages.
-set partial {}
-foreach blockage [$block getBlockages] {
-  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
-    set box [$blockage getBBox]
-    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-detailed_placement
-
-# Setup repair
+# Legal placement and setup repair
 # Sizing, pin swaps and cloning only, on the legal placement. With buffering
 # allowed, repair strung 28 rebuffer cells in series on a solver path and left
 # it 0.5 ns worse.
+source $::env(FLOW_DIR)/legalize.tcl
+legalize
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
-detailed_placement
-
-utl::teeStringBegin
-check_placement -verbose
-set log [utl::teeStringEnd]
-if { [regexp {violation|\[ERROR} $log] } {
-  error "the placement is not legal"
-}
-set problems [macro_problems]
-if { [llength $problems] > 0 } {
-  error "illegal macros:\n[join $problems \n]"
-}
-foreach saved $partial {
-  lassign $saved x0 y0 x1 y1 density
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setMaxDensity $density
-}
+legalize
 
 # Timing at the slow corner
 estimate_parasitics -placement
@@ -128,28 +104,12 @@ report_tns -max
 report_worst_slack -min
 
 # Every endpoint constrained
-# Until the chains are stitched, the scan inputs of the scan flops are left
-# open. Those are the only endpoints allowed to go unconstrained.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set log [utl::teeStringEnd]
-set open_scan 0
-set faults {}
-foreach line [split $log \n] {
-  if { [regexp {^\s+(\S+)/(SCD|SCE)$} $line -> inst_name pin_name] } {
-    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
-    if { $inst != "NULL" && [[$inst findITerm $pin_name] getNet] == "NULL" } {
-      incr open_scan
-      continue
-    }
-  }
-  if { ![regexp {^Warning: There are \d+ unconstrained endpoints\.$|^\s*$} $line] } {
-    lappend faults $line
-  }
-}
-puts "Unconstrained scan inputs left for stitching: $open_scan"
-if { [llength $faults] > 0 } {
-  error "the timing setup is incomplete:\n[join $faults \n]"
+if { [regexp {\S} $log] } {
+  error "the timing setup is incomplete:\n$log"
 }
 
 write_db $::env(RESULTS_DIR)/3_place.odb
+write_verilog $::env(RESULTS_DIR)/3_place.v
