@@ -10,17 +10,7 @@ source $::env(FLOW_DIR)/pin_order.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set failures 0
-set results {}
-proc rule { name passed detail } {
-  global failures results
-  set verdict [expr { $passed ? "PASS" : "FAIL" }]
-  if { !$passed } {
-    incr failures
-  }
-  lappend results [format "%s %-26s %s" $verdict $name $detail]
-  puts [lindex $results end]
-}
+source $::env(FLOW_DIR)/rules.tcl
 
 proc near { value target tolerance } {
   return [expr { abs($value - $target) <= $tolerance }]
@@ -289,11 +279,4 @@ foreach inst [$block getInsts] {
 }
 rule scan_flops [expr { $plain == 0 && $scan > 0 }] "$scan scan flops, $plain flops without scan"
 
-set report [open $::env(REPORTS_DIR)/plan_check.txt w]
-puts $report [join $results \n]
-close $report
-if { $failures > 0 } {
-  puts "Plan check: $failures rules failed"
-  exit 1
-}
-puts "Plan check: all rules pass"
+finish_report plan_check.txt "Plan check"

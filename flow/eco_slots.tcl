@@ -1,0 +1,141 @@
+# Free places on the clock leaves beside the two ECO areas, where the ECO's
+# new flops join the existing tree. DB names the database, by default the
+# one after clock tree synthesis.
+
+set db_file [expr { [info exists ::env(DB)] ? $::env(DB) : "$::env(RESULTS_DIR)/4_cts.odb" }]
+
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $db_file
+source $::env(FLOW_DIR)/plan.tcl
+set block [ord::get_db_block]
+
+# A leaf may drive eight loads (the Liberty fanout limit). Near the ECO areas
+# each keeps two of them free, so that new flops join the tree without a new
+# buffer.
+set fanout_limit 8
+set leaf_limit 6
+set reach 50.0
+
+source $::env(FLOW_DIR)/rules.tcl
+
+proc distance { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr { max(0.0, $bx0 - $ax1, $ax0 - $bx1) }]
+  set dy [expr { max(0.0, $by0 - $ay1, $ay0 - $by1) }]
+  return [expr { hypot($dx, $dy) }]
+}
+
+# The clock port at the root of a tree cell, found by walking up its clock
+# input (CLK of a clock gate, the only input of a buffer or inverter), and
+# marked gated where the walk passes a clock gate. New flops that must run
+# on every cycle cannot use a gated leaf.
+proc root_port { inst } {
+  set gated ""
+  for { set step 0 } { $step < 100 } { incr step } {
+    if { [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] } {
+      set gated " gated"
+    }
+    set input NULL
+    foreach term [$inst getITerms] {
+      if { [$term getIoType] == "INPUT" && [$term getNet] != "NULL" && ($input == "NULL" || [[$term getMTerm] getName] == "CLK") } {
+        set input $term
+      }
+    }
+    if { $input == "NULL" } {
+      return "none"
+    }
+    set net [$input getNet]
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] == "INPUT" } {
+        return "[$port getName]$gated"
+      }
+    }
+    set inst NULL
+    foreach term [$net getITerms] {
+      if { [$term getIoType] == "OUTPUT" } {
+        set inst [$term getInst]
+      }
+    }
+    if { $inst == "NULL" } {
+      return "none"
+    }
+  }
+  return "none"
+}
+
+# Leaves
+# A leaf is the buffer, inverter or clock gate that drives flop clock pins.
+# Its sinks are every load pin on its net, dummy loads included, since each
+# counts against the fanout limit. Antenna diodes do not count.
+set leaves [dict create]
+set flops [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if { [[[$term getInst] getMaster] isBlock] || [$term getNet] == "NULL" } {
+    continue
+  }
+  dict set flops [[$term getInst] getName] 1
+  foreach driver [[$term getNet] getITerms] {
+    if { [$driver getIoType] == "OUTPUT" } {
+      dict set leaves [[$driver getInst] getName] [list [$driver getInst] [$term getNet]]
+    }
+  }
+}
+
+set regions [plan_regions]
+set crowded {}
+foreach area {eco_north eco_south} {
+  set box [dict get $regions $area]
+  set free($area) 0
+  set count($area) 0
+  set by_clock [dict create]
+  set lines {}
+  dict for {name leaf_net} $leaves {
+    lassign $leaf_net leaf net
+    set nearest [distance [inst_box $leaf] $box]
+    set sinks 0
+    set flop_sinks 0
+    foreach term [$net getITerms] {
+      set sink [$term getInst]
+      if { [$term getIoType] != "INPUT" || [[$sink getMaster] getType] == "CORE_ANTENNACELL" } {
+        continue
+      }
+      incr sinks
+      if { [dict exists $flops [$sink getName]] } {
+        incr flop_sinks
+      }
+      set nearest [expr { min($nearest, [distance [inst_box $sink] $box]) }]
+    }
+    incr sinks [llength [$net getBTerms]]
+    if { $nearest > $reach } {
+      continue
+    }
+    set slots [expr { $fanout_limit - $sinks }]
+    set clock [root_port $leaf]
+    incr count($area)
+    incr free($area) $slots
+    dict incr by_clock $clock $slots
+    lappend lines [list $nearest [format "%-9s %-44s %-14s %-14s %5.1f um  %d sinks, %d flops, %d free" $area $name \
+      [[$leaf getMaster] getName] $clock $nearest $sinks $flop_sinks $slots]]
+    if { $sinks > $leaf_limit } {
+      lappend crowded "$name ($sinks)"
+    }
+  }
+  foreach line [lsort -real -index 0 $lines] {
+    info_line [lindex $line 1]
+  }
+  info_line [format "%-9s %d leaves within %.0f um, %d free slots (%s)" $area $count($area) $reach $free($area) \
+    [join [lmap {clock slots} [lsort -stride 2 $by_clock] { string cat $clock " " $slots }] {, }]]
+}
+
+rule eco_leaves [expr { $count(eco_north) > 0 && $count(eco_south) > 0 }] \
+  "eco_north $count(eco_north), eco_south $count(eco_south) clock leaves within [expr { round($reach) }] um"
+set detail [expr { [llength $crowded] > 5 ? "[join [lrange $crowded 0 4] {, }] and [expr { [llength $crowded] - 5 }] more" : [join $crowded {, }] }]
+rule eco_leaf_sinks [expr { [llength $crowded] == 0 }] \
+  [expr { [llength $crowded] ? "over $leaf_limit sinks: $detail" : "every leaf near the ECO areas at most $leaf_limit sinks, free slots eco_north $free(eco_north), eco_south $free(eco_south)" }]
+
+finish_report eco_slots.txt "ECO slots"
