@@ -19,10 +19,15 @@ STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place check check-fault early picture test ci clean FORCE
+.PHONY: synth floorplan place cts grt route final gds check check-fault early picture test ci clean FORCE
 synth: $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 check: $(REPORTS_DIR)/plan_check.passed
 
 # Input stamps
@@ -38,8 +43,13 @@ SDC_FILES = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))rumilly_eq_common.sdc)
 INPUTS_synth = $(VERILOG_FILES) flow/config.mk
 INPUTS_floorplan = $(RESULTS_DIR)/1_synth.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl floorplan.tcl macros.tcl pins.tcl pin_order.tcl)
 INPUTS_pdn = $(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILES) $(addprefix flow/,load.tcl pdn.tcl)
-INPUTS_place = $(RESULTS_DIR)/2_2_pdn.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl place.tcl)
-INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl density.tcl cell_count.tcl)
+INPUTS_place = $(RESULTS_DIR)/2_2_pdn.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl place.tcl scan_chains.tcl legalize.tcl)
+INPUTS_cts = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl cts.tcl)
+INPUTS_grt = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl grt.tcl)
+INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(SDC_FILES) $(addprefix flow/,load.tcl route.tcl)
+INPUTS_final = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl)
+INPUTS_gds = $(RESULTS_DIR)/6_final.def
+INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl rules.tcl density.tcl cell_count.tcl)
 
 # Synthesis
 # ORFS compares file times only, so its results are removed first. It reads a
@@ -59,8 +69,26 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 $(RESULTS_DIR)/2_2_pdn.odb: $(STAMP_DIR)/pdn.sha
 	$(OPENROAD) -log $(LOG_DIR)/2_2_pdn.log flow/pdn.tcl
 
-$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.v: $(STAMP_DIR)/place.sha
 	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(OPENROAD) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
+	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/grt.tcl
+
+$(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
+	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/route.tcl
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(STAMP_DIR)/final.sha
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
+
+# GDS
+# ORFS streams the DEF with the kit's cell and SRAM layouts through KLayout.
+$(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	  ADDITIONAL_GDS="$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" do-gds
 
 # Plan check, density by region and cell counts
 # The reports are written whether the check passes or not, so the target is a
@@ -80,6 +108,49 @@ check-fault: $(RESULTS_DIR)/3_place.odb
 	! PLACED_DB=$(FAULT_DIR)/3_place_moved.odb REPORTS_DIR=$(FAULT_DIR) $(OPENROAD) -log $(FAULT_DIR)/plan_check.log flow/check_plan.tcl
 	grep "^FAIL macro_rows" $(FAULT_DIR)/plan_check.txt
 
+# Clock trees, ECO leaf slots and utilization
+# LAYOUT_DB names the database to read, and SPEF its parasitics where they
+# have been extracted.
+REPORT_OPENROAD := openroad -exit -no_init -threads 2
+LAYOUT_DB ?= $(RESULTS_DIR)/4_cts.odb
+.PHONY: layout-reports layout-faults
+layout-reports: $(LAYOUT_DB)
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/clock_report.log flow/clock_report.tcl
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/eco_slots.log flow/eco_slots.tcl
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/utilization.log flow/utilization.tcl
+
+# Each report must fail on a copy of the tree database with its fault planted
+layout-faults: $(RESULTS_DIR)/4_cts.odb
+	@mkdir -p $(FAULT_DIR)
+	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/4_cts_sram_late.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/move_sram_clocks.log tests/faults/move_sram_clocks.tcl
+	! DB=$(FAULT_DIR)/4_cts_sram_late.odb REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/clock_report.log flow/clock_report.tcl
+	grep "^FAIL sram_offset_slow" $(FAULT_DIR)/clock_report.txt
+	grep "^FAIL clock_fanout" $(FAULT_DIR)/clock_report.txt
+	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/4_cts_leaf_full.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/overload_leaf.log tests/faults/overload_leaf.tcl
+	! DB=$(FAULT_DIR)/4_cts_leaf_full.odb REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/eco_slots.log flow/eco_slots.tcl
+	grep "^FAIL eco_leaf_sinks" $(FAULT_DIR)/eco_slots.txt
+	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/4_cts_doubled.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/double_cells.log tests/faults/double_cells.tcl
+	! DB=$(FAULT_DIR)/4_cts_doubled.odb REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/utilization.log flow/utilization.tcl
+	grep "^FAIL free_area_density" $(FAULT_DIR)/utilization.txt
+
+# Netlist simulations
+# The reset check runs the netlist in four-state logic from all unknown and
+# fails on any unknown output after reset. The scan check traces the chains
+# and shifts a pattern through each. NETLIST names the netlist.
+NETLIST ?= $(RESULTS_DIR)/6_final.v
+NETSIM_DIR := $(WORK_HOME)/netsim
+.PHONY: netlist-sims netlist-faults
+netlist-sims: $(NETLIST)
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON_EXE) tb/netlist/reset_check.py $(NETLIST) $(NETSIM_DIR)/reset > $(REPORTS_DIR)/reset_check.txt 2>&1 || (tail -20 $(REPORTS_DIR)/reset_check.txt; exit 1)
+	$(PYTHON_EXE) tb/netlist/scan_check.py $(NETLIST) $(NETSIM_DIR)/scan > $(REPORTS_DIR)/scan_check.txt 2>&1 || (tail -20 $(REPORTS_DIR)/scan_check.txt; exit 1)
+
+# Both must fail on a netlist with a fault planted
+netlist-faults: $(NETLIST)
+	$(PYTHON_EXE) tests/faults/reset_untied.py $(NETLIST) $(NETSIM_DIR)/fault_reset
+	$(PYTHON_EXE) tests/faults/chain_broken.py $(NETLIST) $(NETSIM_DIR)/fault_scan
+
 # Constraints and taps on the placed database
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --early $< --out build/signoff-early
@@ -91,13 +162,37 @@ doc/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.py flow/write_def.tcl
 	PICTURE_STAGE=3_place $(OPENROAD) -log $(LOG_DIR)/picture.log flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(RESULTS_DIR)/3_place.def $@ $(PICTURE_LEFS)
 
+# Whole sign-off
+# Rebuilds the level to GDS, runs every check of the sign-off command and the
+# own checks on the final layout, and writes runs/figures.rst. The verdict
+# and the own checks decide the exit status, after the figures are written.
+SIGNOFF_OUT := build/signoff/rumilly_eq
+.PHONY: signoff own-checks
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb
+	status=0; \
+	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) own-checks LAYOUT_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	$(PYTHON_EXE) flow/figures.py $(SIGNOFF_OUT)/report.json $(REPORTS_DIR) runs/figures.rst $$(git rev-parse --short HEAD); \
+	exit $$status
+
+own-checks: check
+	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt
+	status=0; \
+	SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef $(MAKE) layout-reports || status=1; \
+	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
+	exit $$status
+
 # Model tests and the sign-off command's function checks
 test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
-	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Everything that runs on every landing
+# The netlist checks run on the placed netlist, the first with scan stitched,
+# and the layout reports' faults on the tree database.
 ci: test check check-fault early
+	$(MAKE) netlist-sims netlist-faults NETLIST=$(RESULTS_DIR)/3_place.v
+	$(MAKE) layout-faults
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function $(FAULT_DIR)

@@ -1,5 +1,7 @@
 include = "signoff/rumilly_eq.limits.toml"
 design = "design.json"
+# 65,000 cells and twelve SRAMs, flat: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rumilly_eq/base/1_2_yosys.v"

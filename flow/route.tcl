@@ -1,0 +1,29 @@
+# Detailed route: fill, routing and antenna repair.
+
+set input_db 5_1_grt.odb
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+
+# Fill
+# No decap cells: the kit's decaps next to routed wires broke spacing, and
+# fill placed before routing comes out clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# Each repair needs another detailed route, so only a few rounds are run.
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
+
+write_db $::env(RESULTS_DIR)/5_2_route.odb
