@@ -19,7 +19,7 @@ STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final gds check check-fault early picture test ci clean FORCE
+.PHONY: synth floorplan place cts grt route final gds check check-fault early picture picture-routed test ci clean FORCE
 synth: $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -88,7 +88,7 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: 
 # ORFS streams the DEF with the kit's cell and SRAM layouts through KLayout.
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-	  ADDITIONAL_GDS="$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" do-gds
+	  GDS_FILES="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" do-gds
 
 # Plan check, density by region and cell counts
 # The reports are written whether the check passes or not, so the target is a
@@ -181,6 +181,11 @@ own-checks: check
 	SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef $(MAKE) layout-reports || status=1; \
 	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	exit $$status
+
+# Routed layout picture, committed as doc/routed.png
+picture-routed: doc/routed.png
+doc/routed.png: $(RESULTS_DIR)/6_final.def flow/picture.py
+	PICTURE_LAYERS=Metal2,Metal3,Metal4,Metal5,TopMetal1 $(PYTHON_EXE) flow/picture.py $< $@ $(PICTURE_LEFS)
 
 # Model tests and the sign-off command's function checks
 test:

@@ -78,3 +78,19 @@ reasoning, which no tool has proved:
   then clamp alike or the smaller is exactly zero.
 
 The mutants check therefore stays open at 25 of 30 in signoff/pending.
+
+Second look
+-----------
+
+The survivors were looked at again with the bench of the first full pass,
+which adds EPOCH_LEN written during a cross-spectrum pass, ENABLE cleared
+while a window waits for the butterfly, back-to-back APB transfers and a
+weak channel in which λ outweighs |H|² in every bin. No legal input was
+found that changes an output for any of the five. In a scratch session,
+each survivor and the unchanged design ran side by side through all eleven
+runs with sym_*, prdata, pready and pslverr compared on every clock edge,
+about 890,000 comparisons a mutant, with no difference; caught mutants 15,
+27 and 30 differed at 1,994, 518 and 510 edges there. The solver alone,
+against a copy with output_direct forced to 0, gave the same 512,000 bin
+results on worst-case bank contents. Neither run is a proof, and neither is
+in the repository. The check stays at 25 of 30 and 20 of 20.

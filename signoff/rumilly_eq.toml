@@ -94,6 +94,11 @@ from = ["rst_core_n", "presetn"]
 modes = ["shift"]
 reason = "in scan mode both reset synchronizers pass the reset pin straight to the registers, so the tester drives every reset and holds it inactive while shifting"
 
+[[allow]]
+what = "unread_input"
+names = ["pprot*"]
+reason = "APB4 protection type; the block treats every access alike, as the interface specification states"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
