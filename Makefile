@@ -116,9 +116,11 @@ LAYOUT_DB ?= $(RESULTS_DIR)/4_cts.odb
 .PHONY: layout-reports layout-faults
 layout-reports: $(LAYOUT_DB)
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/clock_report.log flow/clock_report.tcl
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/eco_slots.log flow/eco_slots.tcl
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/utilization.log flow/utilization.tcl
+	status=0; \
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/clock_report.log flow/clock_report.tcl || status=1; \
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/eco_slots.log flow/eco_slots.tcl || status=1; \
+	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/utilization.log flow/utilization.tcl || status=1; \
+	exit $$status
 
 # Each report must fail on a copy of the tree database with its fault planted
 layout-faults: $(RESULTS_DIR)/4_cts.odb
@@ -178,7 +180,7 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb
 own-checks: check
 	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt
 	status=0; \
-	SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef $(MAKE) layout-reports || status=1; \
+	SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(MAKE) layout-reports || status=1; \
 	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	exit $$status
 

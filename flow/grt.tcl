@@ -72,14 +72,14 @@ proc report_step { step } {
 
 # Repair on routed parasitics
 report_step "global route"
-# Sizing, pin swaps and cloning only. repair_design with a wire length
-# limit ran here for 25 minutes without finishing, legalizing after each
-# buffer, so long wires are left to the placement stage.
+# Electrical repair only
+# Timing repair on routed parasitics did more harm than good here. Sizing
+# gained 0.24 ns in 10 minutes, and hold repair then put delay cells on paths
+# with setup misses (the APB readback to -7.3 ns, a status counter to -15.3 ns
+# after antenna repair). Setup and hold are left to the repair after the
+# tree and to an ECO on the routed database.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.03
-report_step "setup repair"
-repair_timing -hold -hold_margin 0.03
-report_step "hold repair"
+report_step "electrical repair"
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
