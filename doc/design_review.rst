@@ -66,15 +66,17 @@ Findings of the first review
        of about 200 um.
      - floorplan check in CI; global-route overflow in the first full
        pass
-     - open: the columns and the straight spine are in place
-       (run place-02), global route not run yet
+     - pass: global route ends with no overflow in run signoff-01, after
+       eight extra iterations that clear the west end of the north channel
+       with Metal2 and Metal3 at 0.5 and 0.4 of their tracks
    * - DR6
      - FIR band over-full at 80% once scan and repairs are in.
      - serious
      - The tap loop and APB move to the channels' west ends and the band
        widens to about 440 um.
      - per-region density report of the placed design
-     - pass at placement: FIR band 42.8%, run place-02
+     - pass: FIR band 47.0% after the tree and hold repair, run
+       signoff-01 (42.8% placed in run place-02)
    * - DR7
      - SRAM pin-edge strips over-full, and SRAM hold underestimated.
      - serious
@@ -82,8 +84,12 @@ Findings of the first review
        hold cell budgeted for every used address and data pin.
      - strip density at placement; hold at slow and fast in the first
        full pass
-     - open: strips at most 37% (limit 65%) in run place-02;
-       hold not repaired yet
+     - strips pass: at most 53.1% after the tree and hold repair (limit
+       65%), run signoff-01. SRAM clocks arrive ahead of the registers'
+       mean by 0.65 ns on placement parasitics and 0.40 ns on extracted
+       ones at the slow corner, short of the 1 ns planned (open).
+       Hold fails by 0.51 ns at the slow corner into SRAM data inputs,
+       92 endpoints, with no hold repair on routed parasitics
    * - DR8
      - Clock handshakes lose their place under one domain's reset.
      - serious
@@ -99,7 +105,9 @@ Findings of the first review
      - Leaves within 50 um of the ECO areas carry at most six sinks, checked
        by a script after the tree is built.
      - free-slot report of the first full pass
-     - open: no clock tree yet
+     - pass: leaves of six everywhere; 72 leaves within 50 um of the north
+       area with 186 free slots (88 on free-running clk_core) and 31 beside
+       the south area with 62, run signoff-01
    * - DR10
      - Sizing by placed cells counts ties.
      - minor
@@ -121,8 +129,9 @@ Findings of the first review
      - minor
      - Every APB4 input is used or listed as unread with its reason.
      - structure check of the first full pass
-     - open: pprot is the one unread input, listed in the RTL;
-       the structure check needs the final netlist
+     - pass: the whole run signoff-01 failed the structure check on pprot,
+       which is now listed under [[allow]] with its reason, and the
+       structure check then passes (``--only structure``)
 
 Findings of the second review
 -----------------------------
@@ -176,3 +185,51 @@ requirements. Each held for the plan as written.
        0 in the solver and the reset taps and multiplies the smp_sym sample.
      - bench run ``test=fir``; model tests at 12, 16 and 20 taps
      - pass, commit 8307b6e
+
+Findings of the first full pass
+-------------------------------
+
+These came from the runs of the first full pass (run signoff-01), not from
+a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 30 22 12
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - FP1
+     - scan_out is unknown after reset in functional use. Five of the eight
+       chains end on datapath flops without reset.
+     - serious
+     - Each scan_out is the chain's end gated by scan_mode, so it is low
+       while scan_mode is low.
+     - four-state reset simulation of the netlist
+     - pass on the placed and final netlists, run signoff-01
+   * - FP2
+     - The registers of clk_core see the clock 1.1 ns apart by place: about
+       2.1 ns in the middle of the core and 2.8 to 3.0 ns in the south-east
+       corner, whatever the tree builder's settings (runs/cts-01).
+     - serious
+     - open
+     - clock report and the slack check
+     - open: setup and hold misses of run signoff-01 include paths between
+       early and late regions
+   * - FP3
+     - The readback multiplexer into held_read_value spans the core, and
+       after antenna repair two of its gates drive 0.37 and 0.42 pF.
+     - serious
+     - open: buffering after antenna repair, or a pipelined readback
+     - slack and electrical checks
+     - open: -9.77 ns at the slow corner, run signoff-01
+   * - FP4
+     - Antenna cells beside every gate that an SRAM drives load the SRAM
+       read outputs past their 64 fF limit.
+     - serious
+     - open: a buffer at each SRAM read output ahead of its diodes
+     - electrical check
+     - open: up to 638 fF, run signoff-01

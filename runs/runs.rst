@@ -4,8 +4,10 @@ Runs
 One row for each layout run that decided something; the mutant runs are in
 :doc:`mutants-01`. Slack is at the slow corner
 (setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
-and the limits' uncertainty, on ideal clocks before the tree is built. Area is
-standard-cell area without fill, over the core.
+and the limits' uncertainty, on ideal clocks before the tree is built, for
+the placement runs. For signoff-01 they are the sign-off's worst setup and
+hold over every corner on extracted parasitics. Area is standard-cell area
+without fill, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +52,13 @@ standard-cell area without fill, over the core.
      - not run
      - 62,987
      - 867,430
+   * - :doc:`signoff-01`
+     - 8c18d27
+     - routed, GDS, whole sign-off
+     - -9.77 (extracted)
+     - -1,002 over 703 endpoints
+     - -0.51 (extracted)
+     - none
+     - clean
+     - 70,135
+     - 953,043
