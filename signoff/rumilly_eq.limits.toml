@@ -66,3 +66,8 @@ min = 68.75
 [[goal]]
 figure = "bench_fir_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: die 2,295.36 x 1,546.02 um, never grown
+[[goal]]
+figure = "die_area_um2"
+max = 3548673
