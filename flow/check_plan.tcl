@@ -40,15 +40,19 @@ set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 lassign [area_of [[$floorplan getChip] getBlock]] cells macros
 set utilization [expr { ($cells + $macros) / ($core_width * $core_height) }]
-rule floorplan_utilization [near $utilization $plan(utilization) 0.01] \
-  [format "%.1f%% of the core at the floorplan, plan %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $plan(utilization) }]]
+rule floorplan_utilization [expr { $utilization <= $plan(max_utilization) }] \
+  [format "%.1f%% of the core at the floorplan, at most %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $plan(max_utilization) }]]
 lassign [area_of $block] cells macros
 puts [format "INFO placed utilization %.1f%%" [expr { 100 * ($cells + $macros) / ($core_width * $core_height) }]]
 
-rule outline [expr { [near $core_width $plan(core_width) [expr { 0.03 * $plan(core_width) }]]
-                   && [near $core_height $plan(core_height) [expr { 0.03 * $plan(core_height) }]] }] \
-  [format "core %.1f x %.1f um from %.0f um2 of cells, plan %.0f x %.0f" $core_width $core_height \
-    [lindex [area_of [[$floorplan getChip] getBlock]] 0] $plan(core_width) $plan(core_height)]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+rule outline [expr { [near $core_width $plan(core_width) 0.001] && [near $core_height $plan(core_height) 0.001]
+                   && [near $die_width $plan(die_width) 0.001] && [near $die_height $plan(die_height) 0.001] }] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, plan %.2f x %.2f and %.2f x %.2f" \
+    $die_width $die_height $core_width $core_height \
+    $plan(die_width) $plan(die_height) $plan(core_width) $plan(core_height)]
 
 set aspect [expr { $core_width / $core_height }]
 rule aspect_ratio [near $aspect $plan(aspect) 0.02] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $aspect]

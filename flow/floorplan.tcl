@@ -18,8 +18,24 @@ set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
 # Outline
-# The core is sized from the scan netlist, cells and macros together, at the
-# plan's utilization and aspect ratio.
+# The die and core are the plan's fixed outline. Synthesis settings, repair
+# and the ECO change the cells, never the outline, so the floorplan only
+# checks that they fit.
+set core_x0 $plan(margin_x)
+set core_y0 $plan(margin_y)
+set core_x1 [expr { $core_x0 + $plan(core_width) }]
+set core_y1 [expr { $core_y0 + $plan(core_height) }]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $plan(die_width) $plan(die_height)] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+if { [$die dx] != [dbu $plan(die_width)] || [$die dy] != [dbu $plan(die_height)]
+     || [$core dx] != [dbu $plan(core_width)] || [$core dy] != [dbu $plan(core_height)] } {
+  error "the outline is not the plan's: die [microns [$die dx]] x [microns [$die dy]], core [microns [$core dx]] x [microns [$core dy]]"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,21 +47,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-set core_area [expr { ($cell_area + $macro_area) / $plan(utilization) }]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr { $site_width * round(sqrt($core_area * $plan(aspect)) / $site_width) }]
-set core_height [expr { $row_height * round($core_width / $plan(aspect) / $row_height) }]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-set core_x0 $plan(margin_x)
-set core_y0 $plan(margin_y)
-set core_x1 [expr { $core_x0 + $core_width }]
-set core_y1 [expr { $core_y0 + $core_height }]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr { $core_x1 + $plan(margin_x) }] [expr { $core_y1 + $plan(margin_y) }]] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+set utilization [expr { ($cell_area + $macro_area) / ($plan(core_width) * $plan(core_height)) }]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, %.1f%% of the core" \
+  $cell_area $macro_area [expr { 100 * $utilization }]]
+if { $utilization > $plan(max_utilization) } {
+  error [format "cells and macros fill %.1f%% of the fixed core, more than %.0f%%" \
+    [expr { 100 * $utilization }] [expr { 100 * $plan(max_utilization) }]]
+}
 
 # Tracks
 # The platform's tracks miss the cells' pin grid, so Metal1 to Metal5 get

@@ -1,10 +1,15 @@
 # Floorplan of rumilly_eq as the plan draws it, shared by the floorplan, the
 # plan check and the density report. Lengths are in microns.
 
-set plan(utilization) 0.52
+# Outline, fixed since the RTL freeze: die 2,295.36 x 1,546.02 um. The
+# core is 4,708 sites by 399 rows. Cells and macros may fill at most
+# max_utilization of it at the floorplan.
+set plan(core_width) 2259.84
+set plan(core_height) 1508.22
+set plan(die_width) 2295.36
+set plan(die_height) 1546.02
+set plan(max_utilization) 0.56
 set plan(aspect) 1.5
-set plan(core_width) 2262.0
-set plan(core_height) 1508.0
 set plan(fir_band) 440.0
 set plan(fir_halo) 20.0
 set plan(spine) 315.0
