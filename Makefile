@@ -19,13 +19,15 @@ STAMP_DIR := $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final gds check check-fault early picture picture-routed test ci clean FORCE
+.PHONY: synth floorplan global place cts grt route repair final gds check check-fault early picture picture-routed test ci clean FORCE
 synth: $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
+global: $(RESULTS_DIR)/3_1_global.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 grt: $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_2_route.odb
+repair: $(RESULTS_DIR)/5_3_repair.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 check: $(REPORTS_DIR)/plan_check.passed
@@ -43,11 +45,13 @@ SDC_FILES = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))rumilly_eq_common.sdc)
 INPUTS_synth = $(VERILOG_FILES) flow/config.mk
 INPUTS_floorplan = $(RESULTS_DIR)/1_synth.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl floorplan.tcl macros.tcl pins.tcl pin_order.tcl)
 INPUTS_pdn = $(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILES) $(addprefix flow/,load.tcl pdn.tcl)
-INPUTS_place = $(RESULTS_DIR)/2_2_pdn.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl place.tcl scan_chains.tcl legalize.tcl)
+INPUTS_global = $(RESULTS_DIR)/2_2_pdn.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl global_place.tcl scan_chains.tcl)
+INPUTS_place = $(RESULTS_DIR)/3_1_global.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl place.tcl legalize.tcl fanout_tree.tcl)
 INPUTS_cts = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl cts.tcl)
 INPUTS_grt = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl grt.tcl)
-INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(SDC_FILES) $(addprefix flow/,load.tcl route.tcl)
-INPUTS_final = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl)
+INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_route_gate.txt $(SDC_FILES) $(addprefix flow/,load.tcl route.tcl)
+INPUTS_repair = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl repair_routed.tcl)
+INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl)
 INPUTS_gds = $(RESULTS_DIR)/6_final.def
 INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl rules.tcl density.tcl cell_count.tcl)
 
@@ -69,17 +73,23 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 $(RESULTS_DIR)/2_2_pdn.odb: $(STAMP_DIR)/pdn.sha
 	$(OPENROAD) -log $(LOG_DIR)/2_2_pdn.log flow/pdn.tcl
 
+$(RESULTS_DIR)/3_1_global.odb: $(STAMP_DIR)/global.sha
+	$(OPENROAD) -log $(LOG_DIR)/3_1_global.log flow/global_place.tcl
+
 $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.v: $(STAMP_DIR)/place.sha
 	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
 $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(OPENROAD) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
-$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
+$(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_route_gate.txt: $(STAMP_DIR)/grt.sha
 	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/grt.tcl
 
 $(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/route.tcl
+
+$(RESULTS_DIR)/5_3_repair.odb: $(STAMP_DIR)/repair.sha
+	$(OPENROAD) -log $(LOG_DIR)/5_3_repair.log flow/repair_routed.tcl
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(STAMP_DIR)/final.sha
 	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl

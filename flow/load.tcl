@@ -1,14 +1,19 @@
 # Libraries, database, constraints and parasitics for one stage of the flow.
 # The caller sets input_db to a database under RESULTS_DIR.
 
-define_corners slow fast
-read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
-  read_liberty -corner slow $lib
+# Stages time the slow and fast corners. The routed repair also loads the
+# typical one, where sign-off judges clock slew and hold too.
+if { ![info exists corners] } {
+  set corners {slow fast}
 }
-read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach lib $::env(ADDITIONAL_FAST_LIBS) {
-  read_liberty -corner fast $lib
+set corner_libraries(slow) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}$::env(ADDITIONAL_SLOW_LIBS)]
+set corner_libraries(typ) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib {*}$::env(ADDITIONAL_TYP_LIBS)]
+set corner_libraries(fast) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}$::env(ADDITIONAL_FAST_LIBS)]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libraries($corner) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 read_db $::env(RESULTS_DIR)/$input_db
@@ -34,6 +39,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Signal and clock routing stays off TopMetal2, which belongs to the chip.
+# Clock nets start on Metal3, where their long leaf runs have the lower
+# resistance and don't gather the Metal2 antenna area of the first pass.
 if { [[ord::get_db_block] getRows] != {} } {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 }

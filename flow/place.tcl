@@ -1,18 +1,10 @@
-# Placement: global placement, ties, repair, a legal detailed placement and
-# timing at the slow corner.
+# Placement: ties, SRAM read buffers, control trees, port buffers, repair,
+# a legal detailed placement and timing at the slow corner.
 
-set input_db 2_2_pdn.odb
+set input_db 3_1_global.odb
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/plan.tcl
 set block [ord::get_db_block]
-
-# Global placement
-global_placement -density 0.60 -routability_driven -timing_driven
-
-# Scan chains
-# Seven chains on clk_core and one on pclk, so that no chain mixes clocks.
-source $::env(FLOW_DIR)/scan_chains.tcl
-stitch_scan_chains {clk_core clk_core clk_core clk_core clk_core clk_core clk_core pclk} 15.0
 
 # Ties
 # Synthesis leaves one tie cell for each constant, and the resizer's own
@@ -75,8 +67,69 @@ proc share_ties { master_name port_name } {
   puts "Ties: $count added for $master_name"
 }
 
+# Timing-driven placement has already buffered the tie nets for fanout.
+# Those buffers go, so that the ties are shared among their real loads.
+source $::env(FLOW_DIR)/fanout_tree.tcl
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { [$term isOutputSignal] && $net != "NULL" } {
+        foreach load [collect_loads $net] {
+          $load connect $net
+        }
+      }
+    }
+  }
+}
 share_ties sg13g2_tielo L_LO
 share_ties sg13g2_tiehi L_HI
+
+# SRAM read buffers
+# The SRAM abstracts carry no antenna values, so a long net from an SRAM
+# output is one that neither the router nor repair_antennas understands. Each
+# output pin drives its own buffer, placed in the pin-edge strip just off the
+# pin, and the buffer drives the net. The short net between them is kept
+# from repair, which would otherwise remove the buffer again.
+set read_master [[ord::get_db] findMaster sg13g2_buf_4]
+set read_nets {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { ![$term isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set name "[$inst getName]_[[$term getMTerm] getName]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set read_net [odb::dbNet_create $block sram_read_$name]
+    set buffer [odb::dbInst_create $block $read_master sram_read_buffer_$name]
+    $term disconnect
+    $term connect $read_net
+    [$buffer findITerm A] connect $read_net
+    [$buffer findITerm X] connect $net
+    lassign [$term getAvgXY] found x y
+    set offset [dbu 4.0]
+    set y [expr { $y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend read_nets sram_read_$name
+  }
+}
+puts "SRAM read buffers: [llength $read_nets]"
+set_dont_touch [get_nets $read_nets]
+
+# Reset and scan enable trees
+foreach net [control_nets] {
+  build_fanout_tree $net sg13g2_buf_4 sg13g2_buf_8
+}
+
+# Port buffers
+# Every input and output meets a buffer at its pin, clocks aside.
+buffer_ports -inputs -outputs
 
 # Electrical repair
 estimate_parasitics -placement
