@@ -23,14 +23,13 @@ foreach term $sram_pins {
 }
 
 # Register trees
-# The kit's Liberty fanout limit of 8 binds clock nets too. Leaves of six
-# sinks leave two free slots on every leaf, which the ECO's flops beside the
-# ECO areas need. Of the settings tried, these gave the least insertion delay
-# and spread (runs/cts-01).
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 \
-  -sink_clustering_max_diameter 100 -balance_levels \
+# The kit's Liberty fanout limit of 8 binds clock nets too, so leaves take
+# eight sinks. Buffers every 100 um keep the trunk's slew within the limit.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -balance_levels -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_buffer sg13g2_buf_8 -repair_clock_nets
+write_db $::env(RESULTS_DIR)/4_0_built.odb
 
 # Tree helpers
 proc place_buffer { master name input_net output_net x y } {
@@ -65,76 +64,48 @@ proc loads_of { net } {
   }
   return $loads
 }
-
-# SRAM tree
-# The SRAM pins are fed from the register tree's trunk, at the end of the
-# long wire from the port where the clock reaches the middle of the core.
-# They so skip the five levels below that point. From there a chain of
-# repeaters every 250 um leads to one buffer for each group of three SRAMs in
-# a column. Without the repeaters, routed wire made the last stage 2.1 ns.
-# The trunk is found by the tree builder's name for the register tree's root.
-set master [[ord::get_db] findMaster sg13g2_buf_16]
-set tree_root [$block findInst clkbuf_0_clk_core_regs]
-if { $tree_root == "NULL" } {
-  error "the register tree of clk_core has no root buffer clkbuf_0_clk_core_regs"
-}
-set trunk [[$tree_root findITerm A] getNet]
-lassign [[$tree_root findITerm A] getAvgXY] found trunk_x trunk_y
-set trunk_x [microns $trunk_x]
-set trunk_y [microns $trunk_y]
-
-proc repeater_chain { net x0 y0 x1 y1 name step } {
-  global master
-  set dx [expr { $x1 - $x0 }]
-  set dy [expr { $y1 - $y0 }]
-  set count [expr { int((abs($dx) + abs($dy)) / $step) }]
-  for { set index 1 } { $index <= $count } { incr index } {
-    set along [expr { $index * $step }]
-    if { $along <= abs($dx) } {
-      set x [expr { $x0 + ($dx < 0 ? -$along : $along) }]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr { $y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)) }]
-    }
-    set next [clock_net ${name}_$index]
-    place_buffer $master ${name}_repeater_$index $net $next $x $y
-    set net $next
-  }
-  return $net
-}
-
-set groups [dict create]
-foreach row $plan(rows) {
-  lassign $row name west west_master east east_master side
-  set group [expr { [lsearch $plan(rows) $row] / 3 }]
-  foreach column {west east} wrapper [list $west $east] {
-    foreach term $sram_pins {
-      if { [string match "$wrapper.*" [[$term getInst] getName]] } {
-        dict lappend groups $column,$group $term
-      }
+proc driver_of { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return [$term getInst]
     }
   }
+  return "NULL"
 }
-foreach column {west east} {
-  foreach group {0 1} {
-    set terms [dict get $groups $column,$group]
-    lassign [centre $terms] x y
-    set name clk_core_sram_${column}_$group
-    set feed [repeater_chain $trunk $trunk_x $trunk_y $x $y $name 250.0]
-    set group_net [clock_net $name]
-    place_buffer $master clock_sram_${column}_$group $feed $group_net $x $y
-    foreach term $terms {
-      $term connect $group_net
-    }
+proc is_buffer { inst } {
+  return [expr { $inst != "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]] }]
+}
+
+# Drive behind the clock gates
+# The kit's only gating cell is of size 1, which gave 776 ps of clock slew
+# below the FIR's gates. Each gate now drives one large buffer beside it,
+# and the buffer drives the gated tree.
+set gate_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1} } {
+    continue
   }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set gate_net [clock_net "[$net getName]_gate"]
+  $output disconnect
+  $output connect $gate_net
+  lassign [$output getAvgXY] found x y
+  place_buffer $gate_master "[$inst getName]_drive" $gate_net $net [microns $x] [microns $y]
+  incr gates
 }
-legalize
+puts "Clock gate drivers: $gates"
 
 # Fanout of the trees
-# The tree builder can give a small tree's root more than eight loads, and a
-# balancing buffer near an ECO area more than six. Such a driver gets copies
-# on the same input, each taking a group of neighbouring loads.
+# Every clock driver has at most eight loads, and those near an ECO area at
+# most six, so that the ECO's flops find free slots on leaves beside it. A
+# driver with too many loads gets copies on the same input, each taking a
+# group of neighbouring loads. Its parent makes room the same way, so every
+# copy stays on the level of the driver it copies.
 set regions [plan_regions]
 proc near_eco { term } {
   global regions
@@ -149,21 +120,36 @@ proc near_eco { term } {
   }
   return 0
 }
-set copies 0
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf* [$inst getName]] } {
-    continue
-  }
-  set output [$inst findITerm X]
-  set loads [loads_of [$output getNet]]
-  set limit 8
-  foreach term [concat [list $output] $loads] {
+proc load_limit { net } {
+  foreach term [$net getITerms] {
     if { [near_eco $term] } {
-      set limit 6
+      return 6
     }
   }
+  return 8
+}
+set copies 0
+proc split_driver { inst room } {
+  global copies
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if { $net == "NULL" || $input_net == "NULL" } {
+    return
+  }
+  set limit [expr { [load_limit $net] - $room }]
+  set loads [loads_of $net]
   if { [llength $loads] <= $limit } {
-    continue
+    return
+  }
+  set parts [expr { ([llength $loads] + $limit - 1) / $limit }]
+  set parent [driver_of $input_net]
+  if { [llength [loads_of $input_net]] + $parts - 1 > [load_limit $input_net] } {
+    if { ![is_buffer $parent] } {
+      error "clock driver [$inst getName] needs [expr { $parts - 1 }] copies and its driver has no room"
+    }
+    split_driver $parent [expr { $parts - 1 }]
+    set input_net [[$inst findITerm A] getNet]
   }
   set keyed {}
   foreach term $loads {
@@ -174,25 +160,237 @@ foreach inst [$block getInsts] {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend loads [lindex $item 2]
   }
-  set parts [expr { ([llength $loads] + $limit - 1) / $limit }]
   set size [expr { ([llength $loads] + $parts - 1) / $parts }]
-  set input [[$inst findITerm A] getNet]
-  if { [llength [loads_of $input]] + $parts - 1 > 8 } {
-    error "clock driver [$inst getName] has [llength $loads] loads and its parent has no room"
-  }
   for { set part 1 } { $part < $parts } { incr part } {
     set moved [lrange $loads [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]]
-    set net [clock_net "[[$output getNet] getName]_part$part"]
-    place_buffer [$inst getMaster] "[$inst getName]_part$part" $input $net {*}[centre $moved]
+    set part_net [clock_net "[$net getName]_part$copies"]
+    place_buffer [$inst getMaster] "[$inst getName]_part$copies" $input_net $part_net {*}[centre $moved]
     foreach term $moved {
       $term disconnect
-      $term connect $net
+      $term connect $part_net
     }
     incr copies
   }
 }
+foreach inst [$block getInsts] {
+  if { [string match clkbuf* [$inst getName]] && [is_buffer $inst] } {
+    split_driver $inst 0
+  }
+}
 puts "Clock drivers added for fanout: $copies"
 legalize
+
+# SRAM taps
+# The plan clocks the SRAMs about 1 ns before the registers, which gives the
+# read paths that time and the SRAM inputs their hold margin. Each SRAM is
+# fed from the register tree's net whose arrival, plus the branch to the
+# SRAM, gives that lead: a repeater every 250 um from the tap along the
+# channel, then one buffer at the SRAM's clock pins. The branch's delay is
+# first estimated, then measured, and the next pass corrects the tap by what
+# it measured. Routed wire made the lead about 0.25 ns shorter in the first
+# full pass, so the aim on placement parasitics is 1.1 ns.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc late_arrival { inst pin } {
+  sta::worst_slack_cmd max
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  if { $path == "NULL" } {
+    return ""
+  }
+  return [expr { 1e9 * [$path arrival] }]
+}
+proc register_mean_arrival { } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set term [sta::sta_to_db_pin $pin]
+    if { [[[$term getInst] getMaster] isBlock] } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path != "NULL" } {
+      set sum [expr { $sum + 1e9 * [$path arrival] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "no register clock pin of clk_core has an arrival"
+  }
+  return [expr { $sum / $count }]
+}
+
+# Branch path
+# The branch runs along the channels: straight in x then y, or in y then x,
+# or out to the spine, along it, and back along the SRAM's channel, the
+# first of these that crosses no macro. A tap with none is not a candidate.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [inst_box $inst]
+  }
+}
+set spine_x [expr { ([lindex [dict get $regions spine] 0] + [lindex [dict get $regions spine] 2]) / 2 }]
+proc path_length { points } {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr { $length + abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  return $length
+}
+proc path_point { points along } {
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set segment [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    if { $along <= $segment } {
+      set fraction [expr { $segment > 0 ? $along / $segment : 0.0 }]
+      return [list [expr { $x0 + $fraction * ($x1 - $x0) }] [expr { $y0 + $fraction * ($y1 - $y0) }]]
+    }
+    set along [expr { $along - $segment }]
+  }
+  return [lrange $points end-1 end]
+}
+proc branch_path { x0 y0 x1 y1 } {
+  global macro_boxes spine_x
+  foreach points [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1] \
+                       [list $x0 $y0 $spine_x $y0 $spine_x $y1 $x1 $y1]] {
+    set length [path_length $points]
+    set clear 1
+    for { set along 0.0 } { $clear && $along <= $length } { set along [expr { $along + 10.0 }] } {
+      lassign [path_point $points $along] x y
+      foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+          set clear 0
+          break
+        }
+      }
+    }
+    if { $clear } {
+      return $points
+    }
+  }
+  return ""
+}
+proc branch_delay { distance } {
+  return [expr { 0.25 * (1 + floor($distance / 250.0)) }]
+}
+
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc build_branch { sram_name net points } {
+  global repeater_master
+  set step 250.0
+  set count [expr { int([path_length $points] / $step) }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    lassign [path_point $points [expr { $index * $step }]] x y
+    set next [clock_net "clk_core_sram_${sram_name}_$index"]
+    place_buffer $repeater_master "clock_sram_${sram_name}_repeater_$index" $net $next $x $y
+    set net $next
+  }
+  return $net
+}
+proc remove_branch { sram_name } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [string match "clock_sram_${sram_name}_repeater_*" [$inst getName]] } {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+set sram_lead 1.1
+set sram_groups [dict create]
+foreach term $sram_pins {
+  dict lappend sram_groups [regsub -all {[^A-Za-z0-9_]} [[$term getInst] getName] _] $term
+}
+set correction [dict create]
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  set candidates {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match clkbuf* [$driver getName]]
+         || ![regexp {clk_core_regs(_part\d+)?$} [$net getName]] } {
+      continue
+    }
+    set arrival [late_arrival $driver X]
+    if { $arrival != "" } {
+      lassign [[$driver findITerm X] getAvgXY] found x y
+      lappend candidates [list $net $arrival [microns $x] [microns $y]]
+    }
+  }
+  dict for {sram_name terms} $sram_groups {
+    set target [expr { $mean - $sram_lead }]
+    if { [dict exists $correction $sram_name] } {
+      set target [expr { $target - [dict get $correction $sram_name] }]
+    }
+    # The tap buffer stands 5 um off the SRAM's pin edge.
+    lassign [centre $terms] x y
+    set sram_box [inst_box [[lindex $terms 0] getInst]]
+    set y [expr { abs($y - [lindex $sram_box 1]) < abs($y - [lindex $sram_box 3]) ? [lindex $sram_box 1] - 5.0 : [lindex $sram_box 3] + 5.0 }]
+    set tap [$block findInst "clock_sram_tap_$sram_name"]
+    if { $tap != "NULL" } {
+      [$tap findITerm A] disconnect
+      remove_branch $sram_name
+    }
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      if { [llength [loads_of $net]] >= [load_limit $net] } {
+        continue
+      }
+      set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+      if { abs($arrival + [branch_delay $distance] - $target) + 0.0002 * $distance >= $best_cost } {
+        continue
+      }
+      set points [branch_path $net_x $net_y $x $y]
+      if { $points != "" } {
+        set distance [path_length $points]
+        set cost [expr { abs($arrival + [branch_delay $distance] - $target) + 0.0002 * $distance }]
+        if { $cost < $best_cost } {
+          set best [list {*}$candidate $points]
+          set best_cost $cost
+        }
+      }
+    }
+    if { $best == "" } {
+      error "no clock net with a free slot and a clear path to $sram_name"
+    }
+    lassign $best net arrival net_x net_y points
+    set feed [build_branch $sram_name $net $points]
+    if { $tap == "NULL" } {
+      set tap_net [clock_net "clk_core_sram_$sram_name"]
+      set tap [place_buffer $tap_master "clock_sram_tap_$sram_name" $feed $tap_net $x $y]
+      foreach term $terms {
+        $term connect $tap_net
+      }
+    } else {
+      [$tap findITerm A] connect $feed
+    }
+    puts [format "SRAM tap pass %d: %-26s from %s at %.2f ns, %.0f um of branch" $pass $sram_name [$net getName] $arrival \
+      [path_length $points]]
+  }
+  legalize
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  dict for {sram_name terms} $sram_groups {
+    set term [lindex $terms 0]
+    set lead [expr { $mean - [late_arrival [$term getInst] [[$term getMTerm] getName]] }]
+    puts [format "SRAM tap pass %d: %-26s lead %.2f ns" $pass $sram_name $lead]
+    set previous [expr { [dict exists $correction $sram_name] ? [dict get $correction $sram_name] : 0.0 }]
+    dict set correction $sram_name [expr { $previous + $sram_lead - $lead }]
+  }
+}
+
 write_db $::env(RESULTS_DIR)/4_1_trees.odb
 
 # Constraints on the built trees
