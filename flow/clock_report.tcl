@@ -1,7 +1,8 @@
 # Clock arrival by clock and group of sinks at the slow and fast corners, the
 # SRAMs' offset against the registers, and the clock tree's fanout. DB names
-# the database, by default the one after clock tree synthesis, and SPEF its
-# parasitics, which are otherwise estimated from the placement.
+# the database, by default the one after clock tree synthesis, and SPEF_SLOW
+# and SPEF_FAST each corner's extracted parasitics, which are otherwise
+# estimated from the placement.
 
 set db_file [expr { [info exists ::env(DB)] ? $::env(DB) : "$::env(RESULTS_DIR)/4_cts.odb" }]
 
@@ -21,12 +22,113 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [info exists ::env(SPEF)] } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
+source $::env(FLOW_DIR)/rules.tcl
+
+# Parasitics
+# Each corner reads its own SPEF. A corner left without one while the other
+# has one would set extracted arrivals against estimated ones, so that stops
+# the report, as does the older SPEF variable, which gave one file to both.
+set spef_files [dict create]
+foreach corner {slow fast} {
+  set variable SPEF_[string toupper $corner]
+  if { [info exists ::env($variable)] && $::env($variable) != "" } {
+    dict set spef_files $corner $::env($variable)
   }
+}
+set spef_problems {}
+if { [info exists ::env(SPEF)] } {
+  lappend spef_problems "SPEF names one file for both corners, set SPEF_SLOW and SPEF_FAST instead"
+}
+foreach corner {slow fast} other {fast slow} {
+  if { [dict exists $spef_files $other] && ![dict exists $spef_files $corner] } {
+    lappend spef_problems "SPEF_[string toupper $corner] is not set, while SPEF_[string toupper $other] names [dict get $spef_files $other]"
+  }
+}
+if { [dict size $spef_files] == 2 && [file normalize [dict get $spef_files slow]] == [file normalize [dict get $spef_files fast]] } {
+  lappend spef_problems "SPEF_SLOW and SPEF_FAST name the same file"
+}
+dict for {corner file} $spef_files {
+  if { ![file readable $file] } {
+    lappend spef_problems "cannot read the $corner SPEF $file"
+  }
+}
+
+# Every net with a driver and a load must be in each corner's SPEF, or a
+# file written from another database would pass unnoticed. Names are
+# compared without their escapes, which the database and SPEF place
+# differently. OpenSTA's report_parasitic_annotation can't serve here: it
+# counts the first corner only, and its named parasitics are not the ones
+# that timing uses.
+proc spef_nets { file } {
+  set nets [dict create]
+  set names [dict create]
+  set input [open $file]
+  while { [gets $input line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      set name [lindex [split $line] 1]
+      if { [dict exists $names $name] } {
+        set name [dict get $names $name]
+      }
+      dict set nets [string map {\\ {}} $name] 1
+    } elseif { [regexp {^(\*\d+)\s+(\S+)} $line -> index name] } {
+      dict set names $index $name
+    }
+  }
+  close $input
+  return $nets
+}
+if { [llength $spef_problems] == 0 && [dict size $spef_files] == 2 } {
+  set loaded {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    foreach term [$net getITerms] {
+      if { [$term getIoType] == "OUTPUT" } {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] == "INPUT" } {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if { $drivers > 0 && $loads > 0 } {
+      lappend loaded [$net getName]
+    }
+  }
+  dict for {corner file} $spef_files {
+    set nets [spef_nets $file]
+    set missing {}
+    foreach name $loaded {
+      if { ![dict exists $nets [string map {\\ {}} $name]] } {
+        lappend missing $name
+      }
+    }
+    if { [llength $missing] > 0 } {
+      lappend spef_problems "the $corner SPEF [file tail $file] lacks [llength $missing] of [llength $loaded] loaded nets\
+        ([join [lrange $missing 0 2] {, }][expr { [llength $missing] > 3 ? ", ..." : "" }])"
+    }
+  }
+}
+if { [llength $spef_problems] > 0 } {
+  rule parasitics 0 [join $spef_problems "; "]
+  finish_report clock_report.txt "Clock report"
+}
+if { [dict size $spef_files] == 2 } {
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+  set parasitics "parasitics from SPEF, slow [file tail [dict get $spef_files slow]], fast [file tail [dict get $spef_files fast]]"
 } else {
   estimate_parasitics -placement
+  set parasitics "parasitics estimated from the placement at both corners"
 }
 
 # The plan clocks the SRAMs early against the registers, by 1.0 ns at the
@@ -40,8 +142,6 @@ set fanout_limit 8
 
 # Port registers are followed through at most this many logic cells.
 set port_depth 3
-
-source $::env(FLOW_DIR)/rules.tcl
 
 proc limited { names } {
   set names [lsort $names]
@@ -183,7 +283,7 @@ foreach term [$block getBTerms] {
   }
 }
 
-info_line "database [file tail $db_file], [expr { [info exists ::env(SPEF)] ? {parasitics from SPEF} : {parasitics estimated from the placement} }]"
+info_line "database [file tail $db_file], $parasitics"
 info_line "latency is the midpoint of early and late rising arrival at the sink, less the clock's edge, in ns"
 info_line "port registers: D or SCD from an input port, or output to an output port, through at most $port_depth logic cells besides buffers and inverters"
 
