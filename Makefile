@@ -32,6 +32,10 @@ final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 check: $(REPORTS_DIR)/plan_check.passed
 
+# Revision B, hand-off views and the pin table
+include eco/eco.mk
+include flow/handoff.mk
+
 # Input stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they differ, so a touched but unchanged file starts nothing.
@@ -51,7 +55,7 @@ INPUTS_cts = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(addprefix flow/,load.tcl 
 INPUTS_grt = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl grt.tcl)
 INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_route_gate.txt $(SDC_FILES) $(addprefix flow/,load.tcl route.tcl)
 INPUTS_repair = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl repair_routed.tcl)
-INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl)
+INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl supply_check.tcl)
 INPUTS_gds = $(RESULTS_DIR)/6_final.def
 INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl rules.tcl density.tcl cell_count.tcl)
 
@@ -145,6 +149,29 @@ layout-faults: $(RESULTS_DIR)/4_cts.odb
 	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/4_cts_doubled.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/double_cells.log tests/faults/double_cells.tcl
 	! DB=$(FAULT_DIR)/4_cts_doubled.odb REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/utilization.log flow/utilization.tcl
 	grep "^FAIL free_area_density" $(FAULT_DIR)/utilization.txt
+	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/4_cts_keep_outs_hard.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/harden_keep_outs.log tests/faults/harden_keep_outs.tcl
+	! DB=$(FAULT_DIR)/4_cts_keep_outs_hard.odb REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/utilization_hard.log flow/utilization.tcl
+	grep "^FAIL keep_outs .*eco_north is at 0%, not at 55%" $(FAULT_DIR)/utilization.txt
+	grep "^FAIL region_figures .*eco_north (0 um2 free" $(FAULT_DIR)/utilization.txt
+	grep "^FAIL eco_areas .*eco_north cannot be judged" $(FAULT_DIR)/utilization.txt
+	GOOD_DB=$< SPEF_DIR=$(FAULT_DIR)/spef $(REPORT_OPENROAD) -log $(FAULT_DIR)/spef_without_tree.log tests/faults/spef_without_tree.tcl
+	! DB=$< SPEF_SLOW=$(FAULT_DIR)/spef/estimated_slow.spef REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/clock_report_slow_only.log flow/clock_report.tcl
+	grep "^FAIL parasitics .*SPEF_FAST is not set" $(FAULT_DIR)/clock_report.txt
+	! DB=$< SPEF_SLOW=$(FAULT_DIR)/spef/estimated_slow.spef SPEF_FAST=$(FAULT_DIR)/spef/fast_without_tree.spef REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/clock_report_tree.log flow/clock_report.tcl
+	grep "^FAIL parasitics .*fast SPEF fast_without_tree.spef lacks" $(FAULT_DIR)/clock_report.txt
+
+# The supply check, which the final stage runs, must fail on copies of the
+# grid with one SRAM unfed, its straps removed and one supply pin left off
+# its net.
+.PHONY: supply-faults
+supply-faults: $(RESULTS_DIR)/2_2_pdn.odb
+	@mkdir -p $(FAULT_DIR)
+	for fault in grid straps pin; do \
+	  FAULT=$$fault GOOD_DB=$< BAD_DB=$(FAULT_DIR)/2_2_pdn_$$fault.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/unfeed_sram_$$fault.log tests/faults/unfeed_sram.tcl || exit 1; \
+	done
+	BAD_DB=$(FAULT_DIR)/2_2_pdn_grid.odb EXPECTED='^the VDD grid is not connected .*u_fft_rx_ram0\.u_macro/VDD!' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_grid.log tests/faults/supply_fault.tcl
+	BAD_DB=$(FAULT_DIR)/2_2_pdn_straps.odb EXPECTED='^u_fft_rx_ram0\.u_macro has 0 Metal5 VDD straps' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_straps.log tests/faults/supply_fault.tcl
+	BAD_DB=$(FAULT_DIR)/2_2_pdn_pin.odb EXPECTED='^supply pin u_fft_rx_ram0\.u_macro/VDDARRAY! is not connected' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_pin.log tests/faults/supply_fault.tcl
 
 # Netlist simulations
 # The reset check runs the netlist in four-state logic from all unknown and
@@ -190,7 +217,8 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb
 own-checks: check
 	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt
 	status=0; \
-	SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(MAKE) layout-reports || status=1; \
+	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  $(MAKE) layout-reports || status=1; \
 	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	exit $$status
 
@@ -200,18 +228,22 @@ doc/routed.png: $(RESULTS_DIR)/6_final.def flow/picture.py
 	PICTURE_LAYERS=Metal2,Metal3,Metal4,Metal5,TopMetal1 $(PYTHON_EXE) flow/picture.py $< $@ $(PICTURE_LEFS)
 
 # Model tests and the sign-off command's function checks
+# Revision B's function checks run on its patched copy, with its unit bench
+# and that bench's planted fault.
 test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	$(MAKE) eco-src eco-unit eco-unit-fault
+	signoff run signoff/rumilly_eq_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff-function-eco
 
 # Everything that runs on every landing
 # The netlist checks run on the placed netlist, the first with scan stitched,
 # and the layout reports' faults on the tree database.
 ci: test check check-fault early
 	$(MAKE) netlist-sims netlist-faults NETLIST=$(RESULTS_DIR)/3_place.v
-	$(MAKE) layout-faults
+	$(MAKE) layout-faults supply-faults
 
 clean:
-	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function $(FAULT_DIR)
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects build/signoff-early build/signoff-function build/signoff-function-eco build/eco $(FAULT_DIR)
 
 FORCE:

@@ -142,9 +142,9 @@ on a handshake, so they answer after a few wait states.
      - 655 (0.01)
    * - 0x010
      - STATUS
-     - read, core-backed
+     - read, core-backed (revision B: read/write, core-backed)
      - [0] HALTED, [1] SOLVER_BUSY, [2] WINDOW_PENDING, [8] OVERFLOW
-       (reserved, reads 0 in this revision)
+       (revision B, write 1 to clear, see Revision B; reads 0 in revision A)
      - 0x1
    * - 0x014
      - WINDOWS_ARRIVED
@@ -269,3 +269,79 @@ Where requests meet
      - it ends with PSLVERR or with the correct value, and never hangs
    * - an access in the first pclk cycle after presetn rises
      - it completes normally
+
+Revision B
+----------
+
+Revision B takes one functional change. The accumulator's sums saturate
+instead of wrapping, and STATUS bit 8 (OVERFLOW) records that a sum has
+saturated. Ports, addresses and every other register are as in revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Revision A
+     - Revision B
+   * - cross-spectrum sums, each part
+     - wrap in 32 bits
+     - saturate at 2^31 - 1 and -2^31
+   * - reference power sums
+     - wrap in 32 bits
+     - saturate at 2^32 - 1
+   * - STATUS bit 8
+     - reads 0
+     - OVERFLOW
+   * - write to STATUS
+     - ends with PSLVERR, as a write to a read-only register
+     - core-backed write that can clear OVERFLOW
+
+An accumulator write saturates when the exact sum of the bin's old value and
+the window's product lies outside the range above, in either bank and for any
+of the three sums. The first window of an epoch writes its products, which
+always fit, so it never saturates. OVERFLOW is a sticky flag kept on the core
+side. It rises at the clk_core edge that registers a saturated sum for its
+write, and every STATUS read fetched after that edge returns it high. Reads
+leave it unchanged.
+
+A write to STATUS with pstrb[1] and pwdata[8] high clears OVERFLOW. Every other
+bit of the write is ignored, and a write without both leaves the flag as it
+is. A write to STATUS is core-backed: it completes after a few wait states,
+once the clear has reached the core, so a read that follows returns the
+cleared flag unless a later saturation has set it again. While the core is in
+reset, a write to STATUS ends with PSLVERR and changes nothing, like a
+core-backed read. The flag belongs to the core, like the counters, so
+rst_core_n alone clears it and presetn alone leaves it set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a saturated sum in the clk_core cycle in which a clear reaches the core
+     - the set wins and OVERFLOW stays high
+   * - a saturated sum in an earlier cycle, while the clearing write waits
+     - the clear removes it
+   * - a saturated sum in a later cycle, before the clearing write completes
+     - OVERFLOW is high again, and the next read returns it
+   * - a clearing write waiting when rst_core_n falls
+     - it ends with PSLVERR or completes, and OVERFLOW is low after the reset
+       either way
+   * - a clearing write cut short by presetn
+     - OVERFLOW is cleared if the write had reached the core, and kept
+       otherwise
+   * - an access in the first pclk cycle after presetn rises
+     - it completes normally, and a STATUS read returns OVERFLOW as it was
+       before the reset
+
+Only the real part of a cross-spectrum sum can reach its limit from the ports,
+and only the positive one. A window of full-scale samples (-512 - 512j) whose
+128 symbols are all known as 1 + j adds 2,097,920 to bin 0, close to the
+largest product a window can give, so the sum passes 2^31 - 1 in the 1024th
+window of an epoch of 1024. The reference power adds at most 524,928 a window
+and cannot reach its limit in 1024 windows. A window's cross-spectrum summed
+over its bins is real and positive, because the phasor turns the reference
+onto the received samples, so a negative or imaginary part of one bin can
+reach at most about 71% of the positive maximum and no limit either. The
+testbench reaches the positive limit at the ports, and the others on the
+accumulator alone.

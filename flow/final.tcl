@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and constraints for the GDS and sign-off.
 
-set input_db 5_2_route.odb
+set input_db 5_3_repair.odb
 source $::env(FLOW_DIR)/load.tcl
 
 utl::teeStringBegin
@@ -9,6 +9,12 @@ set log [utl::teeStringEnd]
 if { [regexp {violation|\[ERROR} $log] } {
   error "the placement is not legal"
 }
+
+# Supplies
+# Every supply pin on its net, each net's shapes in one piece, and each SRAM
+# crossed by its Metal5 straps.
+source $::env(FLOW_DIR)/supply_check.tcl
+check_supply $::env(REPORTS_DIR)/6_final 25.2
 
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
