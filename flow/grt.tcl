@@ -10,43 +10,31 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Antenna cells at the SRAMs
+# Antenna cells at the SRAM inputs
 # The SRAM abstracts carry no antenna values, so the router and
-# repair_antennas see neither their gates nor their drivers. Every net into an
-# SRAM gets a diode beside the SRAM pin, and every gate that an SRAM drives a
-# diode beside it.
+# repair_antennas don't see the gates behind an SRAM input. Every net into an
+# SRAM gets a diode beside the SRAM pin. The SRAM outputs each drive a read
+# buffer just off the pin, whose short net needs none.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
-proc add_diode { net term } {
-  global block diode count
-  lassign [$term getAvgXY] found x y
-  set inst [odb::dbInst_create $block $diode "antenna_sram_$count"]
-  incr count
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || ![$term isInputSignal] } {
       continue
     }
-    if { [$term isInputSignal] } {
-      add_diode $net $term
-    } elseif { [$term isOutputSignal] } {
-      foreach load [$net getITerms] {
-        if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
-          add_diode $net $load
-        }
-      }
-    }
+    lassign [$term getAvgXY] found x y
+    set cell [odb::dbInst_create $block $diode "antenna_sram_$count"]
+    incr count
+    [$cell findITerm A] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
   }
 }
-puts "Antenna cells at SRAM pins: $count"
+puts "Antenna cells at SRAM inputs: $count"
 global_connect
 legalize
 
@@ -69,26 +57,39 @@ proc report_step { step } {
   report_worst_slack -min
   report_checks -corner slow -path_delay max -group_path_count 3 -format end
 }
+proc reroute { name } {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_$name.rpt
+}
+report_step "global route"
 
 # Repair on routed parasitics
-report_step "global route"
-# Electrical repair only
-# Timing repair on routed parasitics did more harm than good here. Sizing
-# gained 0.24 ns in 10 minutes, and hold repair then put delay cells on paths
-# with setup misses (the APB readback to -7.3 ns, a status counter to -15.3 ns
-# after antenna repair). Setup and hold are left to the repair after the
-# tree and to an ECO on the routed database.
+# Electrical rules first, then setup, then hold with a setup margin that
+# routed parasitics leave alone. Setup repair sizes, swaps pins and clones
+# only: buffering on these parasitics strung rebuffer cells in series.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 report_step "electrical repair"
-global_route -start_incremental
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.05
+report_step "setup repair"
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
+report_step "hold repair"
 legalize
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+reroute repair
 
-# Antennas
-report_step "incremental route"
+# Antennas, then the nets they changed
+# The SRAM read nets are kept from timing repair, which would remove their
+# buffers, but repair_antennas may need to put a diode on one.
+unset_dont_touch [get_nets sram_read_*]
 repair_antennas -iterations 5 -ratio_margin 10
+set_dont_touch [get_nets sram_read_*]
 check_placement
 report_step "antenna repair"
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.05
+legalize
+reroute antenna
+report_step "incremental route"
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
 
 # Timing at both corners
@@ -104,3 +105,17 @@ report_worst_slack -min
 report_tns -min
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# Conditions for detailed routing
+# Detailed routing starts only with hold met and setup at the slow corner
+# within 2% of the clk_core period on these parasitics. Global route has
+# already stopped on any overflow. route.tcl reads the verdict.
+set setup_slack [expr { 1e9 * [sta::worst_slack_cmd max] }]
+set hold_slack [expr { 1e9 * [sta::worst_slack_cmd min] }]
+set setup_floor [expr { -0.02 * 7.27 }]
+set ready [expr { $setup_slack >= $setup_floor && $hold_slack >= 0.0 }]
+set gate [open $::env(REPORTS_DIR)/5_1_route_gate.txt w]
+puts $gate [format "setup %.3f ns (at least %.3f), hold %.3f ns (at least 0), overflow 0" \
+  $setup_slack $setup_floor $hold_slack]
+puts $gate [expr { $ready ? "ready" : "not ready" }]
+close $gate

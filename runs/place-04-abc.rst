@@ -1,43 +1,70 @@
-Delay-driven mapping against the area script
-============================================
+Mapping for delay against the area script
+=========================================
 
-Synthesis maps with ORFS's ABC area script (``ABC_AREA = 1``), with the
-clock period passed to ABC as ``-D 7270``. The closing note of the first pass
-blamed flat ABC for bringing every path down to the longest one, so we tried
-ABC's delay-driven script (``ABC_AREA = 0``, the ``&if``/``&synch2`` passes of
-``abc_speed.script``) once, at the same period, and judged it at placement.
-Both runs used the fixed outline, the same floorplan, the new placement steps
-(SRAM read buffers, control trees, port buffers) and four threads.
+Synthesis maps with ORFS's ABC area script (``ABC_AREA = 1``). The closing
+note of the first pass blamed flat ABC for bringing every path down to the
+longest one, so we tried two changes to the mapping and judged both at
+placement. All three runs used the fixed outline, the same floorplan, the new
+placement steps (SRAM read buffers, control trees, port buffers) and four
+threads. Figures are from each variant's ``3_place.log`` at the slow corner
+with ideal clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Script
+   * - Mapping
      - Synthesized area (um2, macros included)
      - Floorplan utilization
      - Placed cells
      - Placed cell area (um2)
      - Placed WNS (ns)
      - Placed TNS (ns)
-   * - area (``ABC_AREA = 1``)
+   * - area script (kept)
      - 2,194,127
      - 51.9%
      - 64,195
      - 887,401
      - -0.18
      - -0.32
-   * - delay (``ABC_AREA = 0``)
+   * - delay script, ``ABC_AREA = 0``
      - 2,462,766
      - 55.3%
      - 75,564
      - 1,059,394
      - -0.67
      - -84.38
+   * - area script with ``map -D 5200``
+     - 2,230,031
+     - 51.9%
+     - 64,094
+     - 884,456
+     - -0.39
+     - -2.74
 
-The delay script gave 19% more placed cell area and 45% more buffers, and its
-placement timing was worse, not better: the larger netlist spreads further
-over the fixed core, and the paths that bind are the FIR's reduction tree and
-the butterfly, whose structure the RTL already sets. We keep the area script.
-The figures are from ``build/flow/logs/.../3_place.log`` of the two variants
-(``FLOW_VARIANT=speed ABC_AREA=0`` for the second), at slow corner with ideal
-clocks. The second run was not taken further than placement.
+Delay script
+------------
+
+ABC's delay script (``abc_speed.script``, the ``&if`` and ``&synch2`` passes)
+gave 19% more placed cell area and 45% more buffers, and its placement timing
+was worse, not better: the larger netlist spreads further over the fixed
+core. Run as ``make place FLOW_VARIANT=speed ABC_AREA=0``.
+
+Required time for the area script
+---------------------------------
+
+ORFS's ABC scripts give ``map`` no ``-D``, so the period that the flow passes
+to ABC never reaches the mapper, and area recovery relaxes every path to the
+longest one. In the butterfly, ``v_re_2 <= v_re_sum_1 + v_re_carry_1`` leaves
+Yosys as a Kogge-Stone adder and ABC as a 40-level chain of nand2 and nand3.
+The wrapper ``flow/synth.tcl`` runs the stock synthesis with
+``flow/abc_delay.script``, which passes ``{D}`` to ``map``, ``upsize`` and
+``dnsize``. We gave it 5,200 ps, the period less the flop, setup and wire
+allowances (``make place FLOW_VARIANT=delay SYNTH_SCRIPT=$PWD/flow/synth.tcl
+ABC_CLOCK_PERIOD_IN_PS=5200``). It changed little and lost: the butterfly's
+adder is still a carry chain (``u_butterfly.v_re_2[38]`` at -0.35 ns),
+because in ABC's model without wires that chain already meets 5.2 ns. A
+tighter target would slow the rest of the design with area.
+
+We keep the area script. The wrapper and its ABC script stay in ``flow/`` for
+this record, and the flow does not use them. Neither variant was taken past
+placement.

@@ -1,0 +1,157 @@
+# Routed repair: rounds of extraction, repair at every corner, incremental
+# route and antenna repair on the routed database, kept while they improve.
+
+set input_db 5_2_route.odb
+set corners {slow typ fast}
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/plan.tcl
+source $::env(FLOW_DIR)/legalize.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1]
+set work $::env(RESULTS_DIR)/5_3_repair
+file mkdir $work
+
+# Extraction
+# The kit's OpenRCX rules at nominal, with capacitance 12% up at the slow
+# corner and 12% down at the fast one. This is how the sign-off command
+# builds its corners from the same rules, so repair sees its parasitics.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+proc extract { name } {
+  global rules work corners capacitance_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $work/$name.spef
+  set file [open $work/$name.spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF"]
+    set file [open $work/$name.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $work/$name.$corner.spef
+  }
+}
+
+# Figures of a round
+proc violations { kind } {
+  utl::teeStringBegin
+  report_check_types -violators -$kind
+  set log [utl::teeStringEnd]
+  return [llength [regexp -all -inline -line {VIOLATED} $log]]
+}
+proc figures { name } {
+  set setup [expr { 1e9 * [sta::worst_slack_cmd max] }]
+  set hold [expr { 1e9 * [sta::worst_slack_cmd min] }]
+  set tns [expr { 1e9 * [sta::total_negative_slack_cmd max] }]
+  set slew [violations max_slew]
+  set capacitance [violations max_capacitance]
+  set antennas [check_antennas]
+  puts [format "Routed repair %s: setup %.3f ns, TNS %.2f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
+    $name $setup $tns $hold $slew $capacitance $antennas]
+  return [list $setup $hold $slew $capacitance $antennas]
+}
+# A round is better when it moves the worst slack of setup or hold up, or
+# removes electrical misses, and makes nothing else worse by more than 10 ps.
+proc better { new old } {
+  lassign $new setup hold slew capacitance
+  lassign $old old_setup old_hold old_slew old_capacitance
+  if { $setup < $old_setup - 0.01 || $hold < $old_hold - 0.01 || $slew > $old_slew || $capacitance > $old_capacitance } {
+    return 0
+  }
+  return [expr { $setup > $old_setup + 0.01 || $hold > $old_hold + 0.01
+                 || $slew < $old_slew || $capacitance < $old_capacitance }]
+}
+proc clean { figures } {
+  lassign $figures setup hold slew capacitance antennas
+  return [expr { $setup >= 0.0 && $hold >= 0.0 && $slew == 0 && $capacitance == 0 && $antennas == 0 }]
+}
+
+# Net signatures
+# A net whose pins changed or moved loses its detailed wires, so that the
+# incremental route redoes it.
+proc net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins "[$inst getName]/[[$term getMTerm] getName]@[$inst getOrigin]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+extract round0
+set best [figures round0]
+set best_db $::env(RESULTS_DIR)/5_2_route.odb
+set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3 }]
+for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
+  set before [net_signatures]
+  remove_fillers
+  global_route -start_incremental
+
+  # Repair
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
+  legalize
+
+  # Incremental route
+  set after [net_signatures]
+  set changed 0
+  dict for {name pins} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "Routed repair round $round: $changed nets changed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion_$round.rpt
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+
+  # Antennas
+  for { set pass 0 } { $pass < 2 && [check_antennas] } { incr pass } {
+    remove_fillers
+    unset_dont_touch [get_nets sram_read_*]
+    repair_antennas -ratio_margin 10
+    set_dont_touch [get_nets sram_read_*]
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+  }
+
+  extract round$round
+  set result [figures round$round]
+  if { ![better $result $best] } {
+    puts "Routed repair round $round did not improve, keeping [file tail $best_db]"
+    break
+  }
+  set best $result
+  set best_db $work/round$round.odb
+  write_db $best_db
+}
+
+# Best database
+file copy -force $best_db $::env(RESULTS_DIR)/5_3_repair.odb
+set report [open $::env(REPORTS_DIR)/5_3_repair.txt w]
+puts $report [format "kept %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
+  [file tail $best_db] {*}$best]
+close $report
