@@ -3,10 +3,14 @@ design = "design.json"
 # 65,000 cells and twelve SRAMs, flat: every tool gets three times its usual time.
 patience = 3
 
+# The flow variant whose layout is judged, base unless make passes another
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rumilly_eq/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rumilly_eq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rumilly_eq/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/rumilly_eq/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rumilly_eq/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rumilly_eq/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

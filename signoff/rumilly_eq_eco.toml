@@ -5,6 +5,10 @@ patience = 3
 
 # Revision B: the overflow ECO on revision A's routed database. The netlist for
 # equivalence is the patched RTL's own synthesis (make eco-synth).
+# The flow variant of revision A, base unless make passes another
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/6_final.odb"
@@ -15,7 +19,7 @@ gds = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/6_final.gds"
 # moved, and the new flops join existing clock leaves, so placement, the netlist and
 # the clock tree are not kept.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/rumilly_eq/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/rumilly_eq/$variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
