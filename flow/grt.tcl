@@ -79,8 +79,14 @@ reroute repair
 # Antennas, then the nets they changed
 # The SRAM read nets are kept from timing repair, which would remove their
 # buffers, but repair_antennas may need to put a diode on one.
+# Its detailed placement of the diodes would treat the strips and ECO areas
+# as hard blockages and push their cells out, up to 400 um in the first
+# tries, which left small gates driving 0.4 to 0.7 pF (-10 ns). The partial
+# blockages are lifted while it runs.
 unset_dont_touch [get_nets sram_read_*]
+lift_partial_blockages
 repair_antennas -iterations 5 -ratio_margin 10
+restore_partial_blockages
 set_dont_touch [get_nets sram_read_*]
 check_placement
 report_step "antenna repair"

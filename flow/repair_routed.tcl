@@ -131,7 +131,9 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   for { set pass 0 } { $pass < 2 && [check_antennas] } { incr pass } {
     remove_fillers
     unset_dont_touch [get_nets sram_read_*]
+    lift_partial_blockages
     repair_antennas -ratio_margin 10
+    restore_partial_blockages
     set_dont_touch [get_nets sram_read_*]
     filler_placement $fill_cells
     global_connect

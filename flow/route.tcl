@@ -2,6 +2,8 @@
 
 set input_db 5_1_grt.odb
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/plan.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 set block [ord::get_db_block]
 
 # Global route's verdict
@@ -38,7 +40,9 @@ detailed_route {*}$route_args
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   remove_fillers
   unset_dont_touch [get_nets sram_read_*]
+  lift_partial_blockages
   repair_antennas -ratio_margin 10
+  restore_partial_blockages
   set_dont_touch [get_nets sram_read_*]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

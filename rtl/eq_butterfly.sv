@@ -174,12 +174,21 @@ module eq_butterfly (
   logic               v_re_low_zero_2;
   logic               v_im_low_zero_2;
 
+  // The two carry-propagate adders are modules of their own, which
+  // synthesis maps apart from the rest: mapped flat, area recovery turned
+  // them into 40-level carry chains, the worst paths after the FIR's.
+  logic [40:0] v_re_total;
+  logic [40:0] v_im_total;
+
+  eq_fast_adder #(.WIDTH(41)) u_v_re_adder (.a(v_re_sum_1), .b(v_re_carry_1), .sum(v_re_total));
+  eq_fast_adder #(.WIDTH(41)) u_v_im_adder (.a(v_im_sum_1), .b(v_im_carry_1), .sum(v_im_total));
+
   always_ff @(posedge clk) begin
     tag_2 <= tag_1;
     a_re_2 <= a_re_1;
     a_im_2 <= a_im_1;
-    v_re_2 <= v_re_sum_1 + v_re_carry_1;
-    v_im_2 <= v_im_sum_1 + v_im_carry_1;
+    v_re_2 <= v_re_total;
+    v_im_2 <= v_im_total;
     v_re_low_zero_2 <= (v_re_sum_1[13:0] + v_re_carry_1[13:0] == 14'd0);
     v_im_low_zero_2 <= (v_im_sum_1[13:0] + v_im_carry_1[13:0] == 14'd0);
   end
@@ -231,5 +240,19 @@ module eq_butterfly (
       out_valid <= valid_2;
     end
   end
+
+endmodule
+
+// Adder kept as a module through synthesis, so that ABC maps it alone
+(* keep_hierarchy *)
+module eq_fast_adder #(
+  parameter int WIDTH = 41
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  output logic [WIDTH-1:0] sum
+);
+
+  assign sum = a + b;
 
 endmodule

@@ -414,6 +414,36 @@ module eq_fir #(
     end
   end
 
+  // Selected taps
+  // Each multiplier takes tap 2m while mid_symbol is high and tap 2m + 1
+  // otherwise. The choice is made a cycle ahead from the next mid_symbol and
+  // the next active set, and held in flops, so that mid_symbol's fanout and
+  // the multiplexer stay off the multipliers' paths (the FIR's reduction was
+  // the worst path at global route).
+  logic next_mid_symbol;
+  logic [NUM_TAPS-1:0][15:0] next_active_i;
+  logic [NUM_TAPS-1:0][15:0] next_active_q;
+  logic [MULTIPLIERS-1:0][15:0] selected_i;
+  logic [MULTIPLIERS-1:0][15:0] selected_q;
+
+  assign next_mid_symbol = in_valid ? ~in_completing : mid_symbol;
+  assign next_active_i = swap_now ? shadow_i : active_i;
+  assign next_active_q = swap_now ? shadow_q : active_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        selected_i[m] <= (2 * m + 1 == CENTRE) ? 16'd8192 : 16'd0;
+        selected_q[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        selected_i[m] <= next_mid_symbol ? next_active_i[2*m] : next_active_i[2*m+1];
+        selected_q[m] <= next_mid_symbol ? next_active_q[2*m] : next_active_q[2*m+1];
+      end
+    end
+  end
+
   // Delay line
   // line[j] holds the sample j + 1 places before the one on in_i and in_q.
   logic [LINE_LENGTH-1:0][9:0] line_i;
@@ -450,8 +480,8 @@ module eq_fir #(
       assign sample_q = line_q[2*m-1];
     end
 
-    assign tap_i = mid_symbol ? active_i[2*m] : active_i[2*m+1];
-    assign tap_q = mid_symbol ? active_q[2*m] : active_q[2*m+1];
+    assign tap_i = selected_i[m];
+    assign tap_q = selected_q[m];
 
     // re = tap_i * y_i - tap_q * y_q and im = tap_i * y_q + tap_q * y_i
     assign multiplier_rows_re[m] = product_rows(sample_i, tap_i, 1'b0, sample_q, tap_q, 1'b1);
