@@ -55,7 +55,7 @@ INPUTS_cts = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(addprefix flow/,load.tcl 
 INPUTS_grt = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl grt.tcl)
 INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_route_gate.txt $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl route.tcl)
 INPUTS_repair = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl repair_routed.tcl)
-INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl final.tcl supply_check.tcl)
+INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl final.tcl supply_check.tcl)
 INPUTS_gds = $(RESULTS_DIR)/6_final.def
 INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl rules.tcl density.tcl cell_count.tcl)
 

@@ -86,9 +86,9 @@ reroute repair
 unset_dont_touch [get_nets sram_read_*]
 lift_partial_blockages
 repair_antennas -iterations 5 -ratio_margin 10
+check_placement
 restore_partial_blockages
 set_dont_touch [get_nets sram_read_*]
-check_placement
 report_step "antenna repair"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10

@@ -96,7 +96,10 @@ proc net_signatures { } {
 extract round0
 set best [figures round0]
 set best_db $::env(RESULTS_DIR)/5_2_route.odb
-set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3 }]
+# Each round reroutes the whole block incrementally, about 15 minutes on
+# eight threads, so one round is the default and ROUTED_REPAIR_ROUNDS asks
+# for more.
+set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 1 }]
 for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   set before [net_signatures]
   remove_fillers
@@ -128,7 +131,7 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   detailed_route {*}$route_args
 
   # Antennas
-  for { set pass 0 } { $pass < 2 && [check_antennas] } { incr pass } {
+  for { set pass 0 } { $pass < 1 && [check_antennas] } { incr pass } {
     remove_fillers
     unset_dont_touch [get_nets sram_read_*]
     lift_partial_blockages

@@ -37,7 +37,7 @@ detailed_route {*}$route_args
 
 # Antennas
 # Each repair needs another detailed route, so only a few rounds are run.
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+for { set round 0 } { $round < 2 && [check_antennas] } { incr round } {
   remove_fillers
   unset_dont_touch [get_nets sram_read_*]
   lift_partial_blockages
