@@ -34,6 +34,7 @@ check: $(REPORTS_DIR)/plan_check.passed
 
 # Revision B, hand-off views and the pin table
 include eco/eco.mk
+include flow/eco_flow.mk
 include flow/handoff.mk
 
 # Input stamps
@@ -54,8 +55,8 @@ INPUTS_place = $(RESULTS_DIR)/3_1_global.odb $(SDC_FILES) $(addprefix flow/,load
 INPUTS_cts = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl cts.tcl)
 INPUTS_grt = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl grt.tcl)
 INPUTS_route = $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_route_gate.txt $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl route.tcl)
-INPUTS_repair = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl repair_routed.tcl)
-INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl final.tcl supply_check.tcl)
+INPUTS_repair = $(RESULTS_DIR)/5_2_route.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl repair_routed.tcl handoff_extract.tcl)
+INPUTS_final = $(RESULTS_DIR)/5_3_repair.odb $(SDC_FILES) $(addprefix flow/,load.tcl plan.tcl legalize.tcl final.tcl supply_check.tcl drop_keep_outs.tcl)
 INPUTS_gds = $(RESULTS_DIR)/6_final.def
 INPUTS_check = $(RESULTS_DIR)/3_place.odb $(addprefix flow/,plan.tcl pin_order.tcl check_plan.tcl rules.tcl density.tcl cell_count.tcl)
 
@@ -202,24 +203,39 @@ doc/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.py flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(RESULTS_DIR)/3_place.def $@ $(PICTURE_LEFS)
 
 # Whole sign-off
-# Rebuilds the level to GDS, runs every check of the sign-off command and the
-# own checks on the final layout, and writes runs/figures.rst. The verdict
-# and the own checks decide the exit status, after the figures are written.
+# Rebuilds revision A to GDS and revision B from it by the ECO, runs every
+# check of the sign-off command on both levels and the own checks on both
+# final layouts, and writes runs/figures.rst and runs/figures-eco.rst. The
+# verdicts and the own checks decide the exit status, after the figures are
+# written.
 SIGNOFF_OUT := build/signoff/rumilly_eq
-.PHONY: signoff own-checks
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb
+SIGNOFF_OUT_ECO := build/signoff/rumilly_eq_eco
+ECO_REPORTS_DIR := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+.PHONY: signoff own-checks own-checks-eco
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) own-checks LAYOUT_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --record || status=1; \
+	signoff run signoff/rumilly_eq_eco.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	$(PYTHON_EXE) flow/figures.py $(SIGNOFF_OUT)/report.json $(REPORTS_DIR) runs/figures.rst $$(git rev-parse --short HEAD); \
+	$(PYTHON_EXE) flow/figures.py $(SIGNOFF_OUT_ECO)/report.json $(ECO_REPORTS_DIR) runs/figures-eco.rst $$(git rev-parse --short HEAD); \
 	exit $$status
 
 own-checks: check
 	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt
 	status=0; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  $(MAKE) layout-reports || status=1; \
+	  FINAL_LAYOUT=1 $(MAKE) layout-reports LAYOUT_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
 	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
+	exit $$status
+
+# Revision B's reports go to the eco variant's reports folder.
+own-checks-eco:
+	status=0; \
+	SPEF_SLOW=$(SIGNOFF_OUT_ECO)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT_ECO)/parasitics/fast_1p32V_m40C.spef \
+	  FINAL_LAYOUT=1 $(MAKE) layout-reports LAYOUT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
+	$(MAKE) netlist-sims NETLIST=$(ECO_RESULTS)/6_final.v REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
 	exit $$status
 
 # Routed layout picture, committed as doc/routed.png

@@ -223,13 +223,73 @@ a reading of the plan.
      - The readback multiplexer into held_read_value spans the core, and
        after antenna repair two of its gates drive 0.37 and 0.42 pF.
      - serious
-     - open: buffering after antenna repair, or a pipelined readback
+     - The cause was antenna repair, not missing buffers: its diode
+       legalization treated the partial blockages as hard and pushed the
+       readback cells out of the north ECO area by up to 400 um
+       (runs/grt-01). The blockages are lifted around every repair_antennas.
      - slack and electrical checks
-     - open: -9.77 ns at the slow corner, run signoff-01
+     - see the sign-off record of this pass
    * - FP4
      - Antenna cells beside every gate that an SRAM drives load the SRAM
        read outputs past their 64 fF limit.
      - serious
-     - open: a buffer at each SRAM read output ahead of its diodes
+     - Each SRAM output drives one buffer in its pin-edge strip; diodes stay
+       only at the SRAM inputs (placement and global route, commit 1395e6c).
      - electrical check
-     - open: up to 638 fF, run signoff-01
+     - see the sign-off record of this pass
+
+Findings of the closure pass
+----------------------------
+
+These came from the runs that followed the first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 30 22 12
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - FP5
+     - ORFS's ABC scripts give the mapper no required time, so area recovery
+       relaxes every path to the longest one. The butterfly's 41-bit
+       carry-propagate adders came out as 40-level carry chains (-0.74 ns at
+       global route), and a required time did not help, since the chains
+       meet it in ABC's model without wires (runs/place-04-abc).
+     - serious
+     - The two adders are a kept module that ABC maps alone (RTL change,
+       commit 8deea4e).
+     - slack check
+     - butterfly paths out of the worst forty at placement
+   * - FP6
+     - The FIR's worst path began with mid_symbol's fanout tree (0.6 ns) and
+       the tap multiplexer ahead of every multiplier.
+     - serious
+     - The taps each multiplier uses are flops loaded a cycle ahead from the
+       next mid_symbol and the next active set; latency stays 6 (RTL change,
+       commit 8deea4e).
+     - bench runs, slack check
+     - bench passes; placement WNS +0.02 ns. The FIR's reduction still sets
+       WNS at global route (runs/route-02)
+   * - FP7
+     - Timing-driven global placement buffers the core reset for fanout
+       alone, in strings that no timing repair sees (recovery -1.99 ns in
+       the first pass).
+     - serious
+     - The core and APB resets and scan_en get location trees after global
+       placement (flow/fanout_tree.tcl).
+     - slack check (recovery)
+     - +3.1 ns at placement, +3.2 ns at global route
+   * - FP8
+     - The grid check passed with the Metal5 straps over an SRAM removed,
+       because the vias to TopMetal1 still fed the SRAM's pins
+       (runs/checks-02).
+     - minor
+     - flow/supply_check.tcl also counts the straps over each SRAM; faults
+       for an unfed SRAM, missing straps and an unconnected pin.
+     - make supply-faults, in CI
+     - each fault fails as it should
+

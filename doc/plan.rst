@@ -333,8 +333,11 @@ pass is the first of a new epoch.
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is tall, sized from 52%
-utilization counted as cell and macro area over core area. The twelve
+The outline is fixed since RTL freeze: die 2,295.36 by 1,546.02 um and core
+2,259.84 by 1,508.22 um (4,708 sites by 399 rows), 1.5 times as wide as it is
+tall. It was sized from 52% utilization counted as cell and macro area over
+core area, and the floorplan now only checks that the cells fit it at no more
+than 56%. A synthesis setting, a buffer or the ECO never moves it. The twelve
 macros take 1.005 mm2. The Rumilly-EQ architecture (section Floorplan) expected about 0.59 mm2 of cells and
 a core of 2,150 by 1,430 um, but the first synthesis at 12 taps gives
 0.77 mm2 (run place-02), so the core is 3.41 mm2, 2,262 by 1,508 um. RTL
@@ -441,9 +444,9 @@ Timing budgets
      - Budget at the slow corner
    * - SRAM read (clock to DOUT 5.15 to 5.57 ns, times 1.05 derate, plus
        0.22 ns uncertainty and the flop's setup)
-     - about 6.5 of 7.27 ns, so DOUT goes straight into a flop at the pin
-       edge; the SRAM clock arrives about 1 ns early, which gives the read
-       1 ns more
+     - about 6.5 of 7.27 ns, so DOUT drives one buffer at the pin edge and
+       then its flop; the SRAM clock arrives about 1 ns early, which gives
+       the read 1 ns more
    * - SRAM address and data hold (0.89 to 1.07 ns)
      - met by the early SRAM clock, with a hold cell budgeted for each used
        pin
@@ -464,6 +467,69 @@ worse than -0.36 ns) before routing starts.
 
 The FIR latency is 6 cycles against the limit of 10, as the FIR section
 counts it, which leaves room for a stage more if the sums need one.
+
+Implementation
+--------------
+
+Placement. Each SRAM output pin drives its own sg13g2_buf_4 in the pin-edge
+strip, 4 um off the pin, so that the long read net has a driver whose gates
+the router and the antenna repair know; the short net between them is kept
+from timing repair. Every port meets a buffer at its pin, clocks aside. The
+core reset, the APB reset and scan_en are each a tree: loads in runs of
+eight along a Hilbert curve over the core, a buffer at the centre of each
+run, and so on up to the driver. A flop can reach every register of the core
+that way (recovery slack +3.1 ns at placement, +3.2 ns at global route), so
+no local reset stage is needed.
+
+Clock tree. Leaves take eight sinks, the Liberty fanout limit, and six
+beside the ECO areas, which leaves the ECO's flops two free slots on every
+leaf there. Each of the 13 clock gates (the kit has only size 1) drives a
+buf_16 beside it, and the gated tree hangs on that. The SRAM clock pins are
+taken off the register tree before it is built and hang on the tree's own
+nets: for each SRAM the net whose arrival, plus a branch of buf_16
+repeaters every 250 um along the channels and a buf_8 at the SRAM, gives a
+lead of 1.1 ns over the registers' mean arrival, found in three measured
+passes. The lead must stay within 0.6 to 1.4 ns on extracted parasitics: at
+least 0.6 ns for the SRAM address and data hold (0.89 to 1.07 ns at the pins,
+met with the hold repair's cells), at most 1.4 ns so that an SRAM input path
+keeps its setup. The register skew target follows from the hold budget. The shortest
+register path, a scan shift from Q straight into the next flop's SCD, has
+0.14 ns of clock-to-output at the fast corner against SCD's hold time of
+-0.10 ns (both read on the tree database at placement parasitics), so with
+the 0.05 ns hold uncertainty two neighbouring registers may differ by about
+0.19 ns before hold repair must put a cell on every such path. That 0.19 ns
+between neighbours is the tree's target; a larger spread across the die is
+paid for by hold cells only where registers that far apart talk.
+
+Repair order. Placement repairs electrical rules and then setup by sizing,
+pin swaps and cloning. After the tree the SDC is read again and setup, then
+hold with a setup margin of 0.5 ns, are repaired at both corners. Global
+route repairs electrical rules, setup, hold (setup margin 0.2 ns), antennas,
+then electrical rules and setup again on what the diodes changed, and
+detailed routing starts only with hold met and setup within 2% of the period.
+The routed database then goes through rounds of extraction with the kit's
+OpenRCX rules (capacitance 12% up at slow and down at fast, as the sign-off
+builds its corners), repair of slew, capacitance, setup and hold at the
+slow, typical and fast corners, incremental route and antenna repair, kept
+while a round improves.
+
+Equivalence. The references on equivalence checking of RTL against gate
+netlists (section Unsupported Yosys Optimizations) and of ECO netlists
+(section Special Cases) name memory remapping, retiming, pruning of unused
+ports, don't-care restructuring, incompletely specified state machines,
+clock gates inserted by synthesis and power-intent cells as what defeats a
+register-by-register proof. The flow keeps them out: no retiming (no
+SYNTH_RETIME_MODULES, ABC without -dff), so every register keeps its RTL
+place and name; no memory is remapped, since the twelve SRAMs are kit cells
+behind wrappers and the inferred memories (the twiddle ROM and two small
+arrays in capture) are mapped to gates and flops; every port is kept, and
+pprot stays an unread input listed as allowed; synthesis adds no clock gate,
+the only ones being eq_clock_gate's instances, which the proof treats as
+enables; there is one supply domain. Every case statement has a default and
+no state machine is recoded. Constant and merged flops are covered by the
+check's register matching. Scan is stitched after synthesis and held off in
+the comparison. The ECO keeps revision A's register names and gives its new
+flops the names that synthesis of the patched RTL gives them.
 
 A forward FFT stage issues 128 butterflies and drains a pipeline of about
 seven cycles (read, DOUT flop, three butterfly stages, write), so one

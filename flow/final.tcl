@@ -23,6 +23,8 @@ if { [regexp {violation|\[ERROR} $log] } {
 source $::env(FLOW_DIR)/supply_check.tcl
 check_supply $::env(REPORTS_DIR)/6_final 25.2
 
+source $::env(FLOW_DIR)/drop_keep_outs.tcl
+drop_partial_blockages
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(RESULTS_DIR)/6_final.v

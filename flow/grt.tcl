@@ -90,7 +90,11 @@ check_placement
 restore_partial_blockages
 set_dont_touch [get_nets sram_read_*]
 report_step "antenna repair"
+# Once repair_antennas has run, the resizer stops with EST-0104 on
+# global-route parasitics, inside the incremental route or not, so this
+# repair of what the diodes changed reads placement parasitics.
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.05
 legalize

@@ -18,25 +18,22 @@ set work $::env(RESULTS_DIR)/5_3_repair
 file mkdir $work
 
 # Extraction
-# The kit's OpenRCX rules at nominal, with capacitance 12% up at the slow
-# corner and 12% down at the fast one. This is how the sign-off command
-# builds its corners from the same rules, so repair sees its parasitics.
+# The kit's OpenRCX rules at nominal, with the technology LEF's via
+# resistance, and capacitance 12% up at the slow corner and 12% down at the
+# fast one, as the sign-off command builds its corners from the same rules.
+# It runs in a session of its own on the written database (the hand-off's
+# extraction script): extracted in this session, the wires came back to the
+# router with non-orthogonal segments (DRT-1010) and stopped it.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-proc extract { name } {
-  global rules work corners capacitance_scale
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $work/$name.spef
-  set file [open $work/$name.spef]
-  set text [read $file]
-  close $file
+proc extract { name db_file } {
+  global rules work corners
+  file mkdir $work/$name/work
+  exec env HANDOFF_DB=$db_file HANDOFF_DIR=$work/$name HANDOFF_RCX_RULES=$rules \
+    {HANDOFF_SPEF_CORNERS=slow 1.12 typ 1.0 fast 0.88} DESIGN_NAME=parasitics \
+    openroad -exit -no_init -threads $::env(NUM_CORES) -log $work/$name/extract.log \
+    $::env(FLOW_DIR)/handoff_extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
-    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF"]
-    set file [open $work/$name.$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $work/$name.$corner.spef
+    read_spef -corner $corner $work/$name/parasitics_$corner.spef
   }
 }
 
@@ -93,7 +90,7 @@ proc net_signatures { } {
   return $signatures
 }
 
-extract round0
+extract round0 $::env(RESULTS_DIR)/5_2_route.odb
 set best [figures round0]
 set best_db $::env(RESULTS_DIR)/5_2_route.odb
 # Each round reroutes the whole block incrementally, about 15 minutes on
@@ -143,7 +140,8 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
     detailed_route {*}$route_args
   }
 
-  extract round$round
+  write_db $work/round$round.odb
+  extract round$round $work/round$round.odb
   set result [figures round$round]
   if { ![better $result $best] } {
     puts "Routed repair round $round did not improve, keeping [file tail $best_db]"
@@ -151,7 +149,6 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   }
   set best $result
   set best_db $work/round$round.odb
-  write_db $best_db
 }
 
 # Best database

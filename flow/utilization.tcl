@@ -134,6 +134,7 @@ proc same_box { a b } {
   }
   return 1
 }
+set final_layout [expr { [info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT) }]
 set keep_out_problems {}
 set matched {}
 foreach keep_out $expected {
@@ -145,6 +146,15 @@ foreach keep_out $expected {
     }
   }
   set kind [expr { $density == 0 ? "hard" : "at $density%" }]
+  # A final database drops the partial blockages (flow/drop_keep_outs.tcl),
+  # so there each of them must be gone.
+  if { $final_layout && $density > 0 } {
+    if { [llength $found] > 0 } {
+      lappend keep_out_problems "$name ($kind) is left in a final database"
+      set matched [concat $matched $found]
+    }
+    continue
+  }
   if { [llength $found] == 0 } {
     lappend keep_out_problems "$name ($kind) is missing"
     continue
@@ -165,7 +175,7 @@ for { set i 0 } { $i < [llength $blockages] } { incr i } {
   }
 }
 rule keep_outs [expr { [llength $keep_out_problems] == 0 }] \
-  [expr { [llength $keep_out_problems] ? [join $keep_out_problems "; "] : "[llength $expected] blockages of the plan, each at its density" }]
+  [expr { [llength $keep_out_problems] ? [join $keep_out_problems "; "] : ($final_layout ? "the plan's hard blockages, its partial ones dropped" : "[llength $expected] blockages of the plan, each at its density") }]
 
 # Core
 set core [dict get $regions core]

@@ -40,6 +40,13 @@ with ideal clocks.
      - 884,456
      - -0.39
      - -2.74
+   * - area script, butterfly adders kept apart
+     - not read
+     - 51.9%
+     - 64,128
+     - 888,396
+     - -0.11
+     - -0.11
 
 Delay script
 ------------
@@ -64,6 +71,24 @@ ABC_CLOCK_PERIOD_IN_PS=5200``). It changed little and lost: the butterfly's
 adder is still a carry chain (``u_butterfly.v_re_2[38]`` at -0.35 ns),
 because in ABC's model without wires that chain already meets 5.2 ns. A
 tighter target would slow the rest of the design with area.
+
+Butterfly adders kept apart
+---------------------------
+
+The cause is ABC's area recovery across the flat design, so the third try
+keeps the two 41-bit carry-propagate adders of the butterfly's stage 2 in a
+module of their own with ``(* keep_hierarchy *)``, which ABC maps alone:
+there the carry chain is the critical path and stays fast. This is an RTL
+change (a small module and two instances in eq_butterfly.sv), made only in a
+scratch copy under ``build/`` for this run. The butterfly's paths left the
+worst forty, placement WNS went from -0.18 to -0.11 ns with one failing
+endpoint, and cell area grew by 0.1%. The worst path is then the FIR's
+reduction into ``group_sum``, which at global route sets the design's WNS
+alone (-0.85 ns in the base run). We did not adopt it in this pass: it
+removes the butterfly's misses but not the FIR's, and a rebuild from
+synthesis did not fit in the time left. It is the first change for the next
+pass, with a pipeline stage in the FIR's reduction (latency 6 to 7 of the 10
+allowed).
 
 We keep the area script. The wrapper and its ABC script stay in ``flow/`` for
 this record, and the flow does not use them. Neither variant was taken past

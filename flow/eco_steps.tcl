@@ -1,0 +1,339 @@
+# Steps of the overflow ECO, shared by its patch, repair and reroute rounds.
+
+proc record_line { line } {
+  puts $::record $line
+  flush $::record
+  puts "ECO: $line"
+}
+
+proc routed_database { } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Extraction
+# The kit's OpenRCX rules at nominal, with capacitance 12% up at the slow
+# corner and 12% down at the fast one, as the routed repair and the sign-off
+# command build their corners.
+# Extraction in a session of its own on a written database, as in the
+# routed repair: extracted in this session, the wires reach the router with
+# non-orthogonal segments (DRT-1010).
+proc extract { name db_file } {
+  global work corners
+  file mkdir $work/$name/work
+  exec env HANDOFF_DB=$db_file HANDOFF_DIR=$work/$name \
+    HANDOFF_RCX_RULES=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+    {HANDOFF_SPEF_CORNERS=slow 1.12 typ 1.0 fast 0.88} DESIGN_NAME=parasitics \
+    openroad -exit -no_init -threads 4 -log $work/$name/extract.log \
+    $::env(FLOW_DIR)/handoff_extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $work/$name/parasitics_$corner.spef
+  }
+}
+
+proc worst_slack_of { pattern kind } {
+  set worst ""
+  foreach pin [get_pins -quiet $pattern] {
+    set slack [get_property $pin slack_$kind]
+    if { $slack != "" && ($worst == "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return [expr { $worst == "" ? "none" : [format "%.3f" $worst] }]
+}
+
+proc timing_figures { } {
+  set setup [expr { 1e9 * [sta::worst_slack_cmd max] }]
+  set hold [expr { 1e9 * [sta::worst_slack_cmd min] }]
+  set tns [expr { 1e9 * [sta::total_negative_slack_cmd max] }]
+  set accumulator [worst_slack_of {u_accum.*0_write_data*/D} max]
+  set apb [worst_slack_of {u_apb_regs.p*/D} max]
+  return [format "setup %.3f ns, TNS %.2f ns, hold %.3f ns, write data setup %s ns, APB outputs setup %s ns" \
+    $setup $tns $hold $accumulator $apb]
+}
+
+# Net signatures
+# A net whose pins changed or moved loses its detailed wires, so that the
+# incremental route redoes it.
+proc net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins "[$inst getName]/[[$term getMTerm] getName]@[$inst getOrigin]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc destroy_changed_wires { before } {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
+      set wire [[$block findNet $name] getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Cell places: name -> {x y master status}
+proc cell_places { } {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+proc write_places { path } {
+  set file [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $file "[$inst getName] [join [$inst getLocation]] [[$inst getMaster] getName]"
+  }
+  close $file
+}
+
+proc lock_cells { places } {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells { locked } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The registers whose pins the patch moved stay free, so that hold repair
+# can buffer their inputs.
+proc hold_old_cells { places } {
+  set block [ord::get_db_block]
+  set held {}
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" && ![dict exists $::eco_rewired $name] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_old_cells { held } {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Added, removed, resized and moved cells against an earlier set of places
+proc compare_places { before } {
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  set moved {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if { ![dict exists $before $name] } {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $before $name] x y master
+    if { [[$inst getMaster] getName] != $master } {
+      lappend resized $name
+    }
+    if { [list $x $y] != [$inst getLocation] } {
+      lappend moved $name
+    }
+  }
+  set removed {}
+  dict for {name place} $before {
+    if { ![dict exists $seen $name] } {
+      lappend removed $name
+    }
+  }
+  return [list $added $removed $resized $moved]
+}
+
+proc placement_changes { before } {
+  lassign [compare_places $before] added removed resized moved
+  return [format "cells added %d, removed %d, resized %d, moved %d (added or moved %d)" \
+    [llength $added] [llength $removed] [llength $resized] [llength $moved] \
+    [expr { [llength $added] + [llength $moved] }]]
+}
+
+proc repair_changes { before } {
+  lassign [compare_places $before] added removed resized moved
+  return [format "%d cells added, %d removed, %d resized" [llength $added] [llength $removed] [llength $resized]]
+}
+
+# Patch
+# The patch names cells and nets as the Verilog writer spells them, without
+# escapes, so names are looked up through a table of the unescaped ones.
+proc apply_patch { path } {
+  global eco_insts eco_nets
+  set block [ord::get_db_block]
+  array unset eco_insts
+  array unset eco_nets
+  foreach inst [$block getInsts] {
+    set eco_insts([string map {\\ {}} [$inst getName]]) $inst
+  }
+  foreach net [$block getNets] {
+    set eco_nets([string map {\\ {}} [$net getName]]) $net
+  }
+  set ::eco_touched {}
+  set ::eco_created [dict create]
+  set ::eco_rewired [dict create]
+  source $path
+  foreach name [lsort -unique $::eco_touched] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  global_connect
+}
+
+proc eco_net { name } {
+  global eco_nets
+  if { [info exists eco_nets($name)] } {
+    error "net $name already exists"
+  }
+  set eco_nets($name) [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc eco_cell { master name x y } {
+  global eco_insts
+  if { [info exists eco_insts($name)] } {
+    error "instance $name already exists"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set eco_insts($name) $inst
+  dict set ::eco_created $name 1
+}
+
+proc eco_connect { inst_name pin net_name } {
+  global eco_insts eco_nets
+  if { ![dict exists $::eco_created $inst_name] } {
+    dict set ::eco_rewired [$eco_insts($inst_name) getName] 1
+  }
+  set term [$eco_insts($inst_name) findITerm $pin]
+  if { [$term getNet] != "NULL" } {
+    lappend ::eco_touched [[$term getNet] getName]
+    $term disconnect
+  }
+  $term connect $eco_nets($net_name)
+}
+
+proc eco_remove { inst_name } {
+  global eco_insts
+  foreach term [$eco_insts($inst_name) getITerms] {
+    if { [$term getNet] != "NULL" && [[$term getNet] getSigType] ni {POWER GROUND} } {
+      lappend ::eco_touched [[$term getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $eco_insts($inst_name)
+  unset eco_insts($inst_name)
+}
+
+# Timing repair on the new cells
+# Only the cells that the patch added may be sized or buffered, so every
+# other instance is held with dont_touch while repair runs, and only the
+# new ones are legalized again. The hold is set before the parasitics are
+# read and the incremental route starts, since changing it later leaves the
+# estimator inconsistent (EST-0104).
+proc repair_new_cells { before_places parasitics } {
+  global routed
+  set held [hold_old_cells $before_places]
+  if { $parasitics == "extracted" } {
+    extract repair
+  } else {
+    estimate_parasitics -global_routing
+  }
+  set before_nets [net_signatures]
+  set places [cell_places]
+  global_route -start_incremental
+  # The estimator keeps the nets that the patch changed as invalid, and
+  # repair then stops on EST-0104 with routed parasitics. The repair then
+  # runs on placement parasitics, which it can update.
+  if { [catch { repair_design -slew_margin 0 -cap_margin 0 } message] } {
+    if { ![string match "*EST-0104*" $message] } {
+      error $message
+    }
+    record_line "repair on placement parasitics after EST-0104"
+    estimate_parasitics -placement
+    if { [catch { repair_design -slew_margin 0 -cap_margin 0 } message] } {
+      record_line "repair_design failed: $message"
+    }
+  }
+  # A repair step that fails leaves the patch as it is, and the record says so.
+  foreach step {
+    {repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02}
+    {repair_timing -hold -hold_margin 0.02 -setup_margin 0.05}
+  } {
+    if { [catch $step message] } {
+      record_line "[lindex $step 0] [lindex $step 1] failed: $message"
+    }
+  }
+  release_old_cells $held
+  record_line "repair: [repair_changes $places]"
+  set locked [lock_cells $before_places]
+  legalize
+  unlock_cells $locked
+  global_connect
+  record_line "nets rerouted after repair: [destroy_changed_wires $before_nets]"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_repair.rpt
+}
+
+# Detailed route, antenna repair with further routes, then fill
+proc route_and_repair_antennas { } {
+  global route_args fill_cells
+  detailed_route {*}$route_args
+  for { set round 0 } { $round < 2 && [check_antennas] } { incr round } {
+    unset_dont_touch [get_nets sram_read_*]
+    lift_partial_blockages
+    repair_antennas -ratio_margin 10
+    check_placement
+    restore_partial_blockages
+    set_dont_touch [get_nets sram_read_*]
+    detailed_route {*}$route_args
+  }
+  filler_placement $fill_cells
+  global_connect
+}
+
+# Violations in the router's DRC report. A missing report fails.
+proc drc_count { path } {
+  if { ![file exists $path] } {
+    error "no DRC report $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+}
