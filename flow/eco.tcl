@@ -124,11 +124,13 @@ if { $antennas > 0 || $violations > 0 } {
   error "ECO routing is not clean: $antennas antenna nets, $violations DRC violations"
 }
 
-lift_partial_blockages
+# The final database keeps no partial blockage, and the gaps under them
+# get their fill (flow/drop_keep_outs.tcl).
+source $::env(FLOW_DIR)/drop_keep_outs.tcl
+drop_partial_blockages
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]
-restore_partial_blockages
 if { [regexp {violation|\[ERROR} $log] } {
   error "the placement is not legal"
 }
