@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 8c18d27.
-Verdict: FAIL.
+Written by flow/figures.py from the sign-off report and the own checks of commit 18b773e.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - structure
-     - fail
-     - 1
+     - pass
+     - 0
    * - crossings
      - pass
      - 0
@@ -59,8 +59,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - antenna
-     - fail
-     - 1
+     - pass
+     - 0
    * - power
      - pass
      - 0
@@ -80,14 +80,14 @@ Verdict: FAIL.
      - pass
      - 0
    * - slack
-     - fail
-     - 9
+     - open
+     - 7
    * - clocks
-     - fail
+     - open
      - 2
    * - electrical
-     - fail
-     - 13
+     - open
+     - 10
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 70135
+     - 68362
    * - cell_area_um2
-     - 953042.6304
+     - 965101.1328
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 57.43800796542903
+     - 57.79180239202228
    * - setup_slack_ns
-     - -9.77103
+     - -2.784652
    * - hold_slack_ns
-     - -0.512152
+     - -0.08054
    * - clock_latency_ns
-     - 1.7159598870013362
+     - 2.6257093441355184
    * - clock_skew_ns
-     - 1.1172780000000002
+     - 0.8097340000000002
    * - port_skew_ns
-     - 0.48053211299866394
+     - 0.3697496558644815
    * - clock_slew_ps
-     - 775.7570000000001
+     - 249.664
    * - wire_length_um
-     - 4265089.12
+     - 3800222.77
    * - vias
-     - 479458
+     - 454265
    * - router_violations
      - 0
    * - power_mw
-     - 93.44135456532851
+     - 94.77705631984169
    * - ir_drop_pct
-     - 0.5108333333333334
+     - 0.4039166666666705
    * - ir_drop_mv
-     - 6.13
+     - 4.847000000000046
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,14 @@ Verdict: FAIL.
      - Status
      - Failed rules
    * - plan_check.txt
-     - pass
+     - missing
      - 0
    * - clock_report.txt
-     - fail
-     - 1
-   * - eco_slots.txt
      - pass
      - 0
+   * - eco_slots.txt
+     - fail
+     - 1
    * - utilization.txt
      - pass
      - 0

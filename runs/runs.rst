@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each layout run that decided something; the mutant runs are in
-:doc:`mutants-01`. Slack is at the slow corner
+:doc:`mutants-01` and :doc:`mutants-02`, the own checks' faults in
+:doc:`checks-02`, the clock tree in :doc:`cts-02`, the antenna repair in
+:doc:`grt-01` and the ECO in :doc:`eco-01`. Slack is at the slow corner
 (setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
 and the limits' uncertainty, on ideal clocks before the tree is built, for
 the placement runs. For signoff-01 they are the sign-off's worst setup and
@@ -62,3 +64,64 @@ without fill, over the core.
      - clean
      - 70,135
      - 953,043
+   * - :doc:`place-04-abc` (delay script)
+     - 9372e4a
+     - placement
+     - -0.67
+     - -84.38
+     - -0.60 (not repaired)
+     - not run
+     - not run
+     - 75,564
+     - 1,059,394
+   * - :doc:`place-04-abc` (required time)
+     - 26100ac
+     - placement
+     - -0.39
+     - -2.74
+     - -0.66 (not repaired)
+     - not run
+     - not run
+     - 64,094
+     - 884,456
+   * - :doc:`grt-01` (area script, RTL before 8deea4e)
+     - 26100ac
+     - global route
+     - -0.71 (global route, before antenna repair)
+     - not read
+     - +0.05
+     - none
+     - not run
+     - 64,195 (placed)
+     - 887,401 (placed)
+   * - :doc:`route-02`
+     - 8deea4e
+     - routed, GDS
+     - -1.48 (global route), -2.79 (extracted)
+     - -21.7, -41.2
+     - +0.05, -0.08 (extracted)
+     - none
+     - 0 (router)
+     - 68,362
+     - 965,101
+   * - :doc:`signoff-02`
+     - 18b773e
+     - whole sign-off, revision A
+     - -2.78 (extracted)
+     - -41.2 over 86 endpoints
+     - -0.08 (extracted)
+     - none
+     - clean
+     - 68,362
+     - 965,101
+   * - :doc:`eco-01`
+     - 18b773e
+     - revision B, routed
+     - -3.35 (extracted)
+     - -159.5
+     - -0.49 (extracted)
+     - not read
+     - 0 (router)
+     - 68,519
+     - not read
+

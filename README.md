@@ -12,115 +12,149 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/routed.png)
 
-The picture is the routed design of run signoff-01 (commit 8c18d27),
-drawn by `make picture-routed` with Metal2 to Metal5 and the TopMetal1 straps.
-The placed picture of the same run is [doc/placed.png](doc/placed.png).
+The picture is revision A's routed design of run signoff-02 (commit
+8deea4e's flow, variant fast), drawn by `make picture-routed` with Metal2 to
+Metal5 and the TopMetal1 straps. The placed picture is
+[doc/placed.png](doc/placed.png) from the first pass.
 
 ## Status
 
-The design has made its first full pass: scan stitched, clock trees built,
-routed to GDS and run through the whole sign-off in both modes. That whole
-run ended in SIGNOFF FAIL, because its misses were not listed yet and pprot
-was not yet allowed as an unread input. Every miss now stands in
-`signoff/pending` with its figure and class, and the failed checks rerun with
-`--only` on the same layout are all open on their rows, with structure
-passing. Nothing is signed off.
+Rumilly-EQ is **not signed off**. Revision A (the routed design) and
+revision B (revision A after the overflow ECO) have both been built to GDS
+and both went through a whole run of the sign-off command, run signoff-02
+(runs/signoff-02.rst). Revision A ended in SIGNOFF OPEN: every failed item
+stands in signoff/pending (setup at the slow corner, a few hold, slew and
+capacitance misses, clock slew at typical, the mutant score), and DRC, LVS,
+placement, routing, antenna, IR drop, equivalence and the bench pass.
+Revision B's ECO patch proved equivalent to the patched RTL's synthesis and
+kept the frozen outline, ports and pins, but its new paths miss setup and
+hold: the ECO's own timing repair was left out of the run, and the new
+STATUS-clear crossing has no bound in the SDC yet. Neither level is signed
+off, and the release is not tagged.
 
-The figures below come from run signoff-01, whose layout was built from
-commit 8c18d27 (runs/signoff-01.rst, runs/figures.rst), unless a row says
-otherwise.
+The figures below come from run signoff-02 unless a row says otherwise. Its
+layout was built from commit 8deea4e (RTL and flow) with the later stage
+fixes listed under "Open", as flow variant `fast` (`make ... FLOW_VARIANT=fast`,
+eight threads). The sign-off configuration takes the variant through
+`-D variant=fast`. No `make signoff` from a clean checkout has been run on
+the final commit; that run would also apply the fixes that this layout did
+not have.
 
-RTL freeze is declared at commit 19f991b, the last change to `rtl/`. This
-pass asked for no RTL change, since its misses lie in the flow's repair and
-in the clock tree (runs/signoff-01). Later RTL changes need a reason from a report, a
-review finding or a failing test. The outline was sized from the cell area
-at 52% utilization and stays as it is.
+RTL freeze was declared at commit 19f991b. Two RTL changes followed in this
+pass, each with a global-route report as its reason (doc/design_review.rst,
+FP5 and FP6): the FIR's taps are chosen a cycle ahead, and the butterfly's
+two carry-propagate adders are a module that synthesis maps alone. FIR
+latency stays 6 cycles. The outline has been fixed since freeze and the
+floorplan asserts it.
 
 | Outline | Width (um) | Height (um) | Area (mm2) |
 |---|---|---|---|
 | die | 2,295.36 | 1,546.02 | 3.549 |
 | core | 2,259.84 | 1,508.22 | 3.408 |
 
-The core holds 1.005 mm2 of SRAM and was sized from 51.9% utilization at the
-floorplan (cells and macros over the core, plan 52%). After the clock trees
-and repair it is at 56.8%, with standard cells at 40.3% of the area that the
-macros and their keep-outs leave free (run signoff-01).
+The core holds 1.005 mm2 of SRAM. Cells and macros fill 51.9% of it at the
+floorplan (at most 56% allowed), and the routed design has 68,362 cells with
+965,101 um2 of standard cells without fill.
 
-| Target | Limit | Measured | Where from |
+| Target | Limit | Revision A (signoff-02) | First pass (signoff-01) | Where from |
+|---|---|---|---|---|
+| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | -2.78 ns, 86 of 11,765 endpoints | -9.77 ns, 703 endpoints | signoff slack |
+| setup, typical and fast corners | as above | +1.30 ns, +3.27 ns | -2.34 ns at typical | signoff slack |
+| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | -0.04 (slow), -0.06 (typical), -0.08 ns (fast), 3 to 9 scan paths | -0.51 and -0.33 ns | signoff slack |
+| recovery and removal | as setup and hold | met at every corner | -1.99 ns | signoff slack |
+| shift mode setup | 40 ns | met, +20.4 ns at the slow corner | met | signoff slack |
+| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.10 ns on placement parasitics (1.129 ns on extracted parasitics) | 0.40 ns extracted | clock report |
+| clock fanout | 8 (Liberty) | at most 8 | at most 8 | clock report |
+| leaves beside the ECO areas | at most 6 sinks | 8 leaves at 8 sinks | met | ECO slot report |
+| clock-pin slew at typical | 150 ps | 250 ps on 43 of 5,554 pins | 776 ps on 67 pins | signoff clocks |
+| slew and capacitance, slow corner | Liberty and SDC limits | 57 pins over in slew (5.1 ns), 3 in capacitance (400 fF) | 377 and 118 pins | signoff electrical |
+| buffer at every port | every switching port | met | 57 ports without | signoff electrical |
+| global-route overflow | none | none | none | runs/route-02 |
+| DRC, LVS, routing | clean | DRC, LVS and the router's check clean | clean | signoff drc, lvs, routing |
+| antenna | clean | clean | one clock net at 259 | signoff antenna |
+| static IR drop | at most 3% per rail | 0.40% | 0.42% VDD, 0.51% VSS | signoff ir |
+| power on the workload | at 137.5 MHz | 94.8 mW (clock 29.0, SRAMs 8.7) | 93.4 mW | signoff power |
+| throughput | at least 68.75 Msym/s | 68.775 Msym/s | 68.775 Msym/s | bench run test=workload |
+| FIR latency | at most 10 cycles | 6 cycles | 6 cycles | bench run test=workload |
+| coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | same | signoff coverage |
+| mutants | 85% of all, 70% in control | 25 of 30, 20 of 20 | same | signoff mutants |
+| gate-level simulation, equivalence, crossings | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings |
+| die area | at most 3,548,673 um2 (locked goal) | 3,548,672 um2 | not judged | signoff goals |
+| size | about 32,000 cells | 68,362 placed (52,514 logic cells) | 70,135 | signoff size and placement |
+
+Revision B (run eco-01, sign-off signoff-02):
+
+| Target | Limit | Revision B | Where from |
 |---|---|---|---|
-| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | -9.77 ns, 703 of 11,381 endpoints | signoff slack |
-| setup, typical corner, func | as above | -2.34 ns, 27 endpoints | signoff slack |
-| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | -0.51 ns (slow), -0.33 ns (typical, fast) | signoff slack |
-| recovery, slow corner | as setup | -1.99 ns on the core reset tree | signoff slack |
-| shift mode setup | 40 ns | met at every corner | signoff slack |
-| SRAM clock pins ahead of registers | about 1 ns (plan) | 0.40 ns at the slow corner, extracted (0.65 ns on placement parasitics) | clock report |
-| clock fanout | 8 (Liberty) | at most 8 | clock report |
-| free leaf slots beside the ECO areas | leaves within 50 um carry at most 6 sinks | 186 slots north, 62 south | ECO slot report |
-| clock-pin slew at typical | 150 ps | 776 ps on 67 of 5,362 pins | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | 377 pins over in slew, 118 in capacitance at the slow corner | signoff electrical |
-| global-route overflow | none | none | runs/signoff-01 |
-| DRC, LVS, routing | clean | DRC, LVS and the router's check clean | signoff drc, lvs, routing |
-| antenna | clean | one clock net at ratio 259 against 200 | signoff antenna |
-| static IR drop | at most 3% per rail, fed at the TopMetal1 pins | 0.42% VDD, 0.51% VSS | signoff ir |
-| power | on the workload at 137.5 MHz | 93.4 mW (clock 26.7, SRAMs 8.8, leakage 0.015) | signoff power |
-| throughput | at least 68.75 Msym/s | 68.775 Msym/s | bench run test=workload |
-| FIR latency | at most 10 cycles | 6 cycles | bench run test=workload |
-| coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | signoff mutants |
-| gate-level simulation | every run on the synthesised and final netlists | pass | signoff gatesim |
-| equivalence, RTL against netlist, crossings | proved | pass | signoff equiv, rtl, crossings |
-| size | about 32,000 cells | 70,135 placed and routed (51,327 logic cells in synthesis) | signoff size and placement |
+| clk_core setup, slow corner | as revision A | -3.35 ns, 184 endpoints, the new overflow flag and saturation | signoff slack |
+| setup, typical and fast | as revision A | -0.23 and -0.12 ns, the held_clear to read_clear crossing | signoff slack |
+| hold | as revision A | -0.49 ns, the same crossing and pstrb into held_clear | signoff slack |
+| fanout | 8 | two ECO cells at 58 and 17 | signoff electrical |
+| equivalence with the patched RTL's synthesis | proved | pass | signoff equiv |
+| frozen ports, pins, pin order, outline | unchanged from revision A | pass | signoff frozen |
+| cells added or moved by the ECO | at most 400 | 285 added and none moved by the patch; 111,443 by the tool's count, since the script places all fill again | ECO record, @@BGOAL@@ |
+| placement, routing, LVS, IR drop | legal, clean | pass | signoff |
+| DRC | clean | @@BDRC@@ | signoff drc |
 
-The design is flat, so flat timing across a hierarchy and the levels check
-have nothing to judge.
-
-Closed:
-- Specification, interface specification and review table, with results for
-  DR5, DR6, DR7, DR9 and DR12 from the first full pass.
-- Reference model with 78 tests, and the five generated bench cases.
-- RTL of every unit, the wrappers and the top, with all twelve SRAMs.
-- Testbench of eleven runs, all passing on the RTL, with 98.8% of lines and
-  98.4% of branches covered (the coverage check runs in CI).
-- Constraints for the func and shift modes, and a flow SDC that leaves the
-  scan controls free so that shift paths get hold repair.
-- Flow from RTL to GDS: synthesis, floorplan, placement with scan stitched
-  into eight chains, clock trees with the SRAMs fed early and free leaf slots
-  beside the ECO areas, global and detailed routing, antenna repair, fill and
-  GDS.
-- Own checks, each seen to fail on a planted fault: the plan check, the clock
-  report, the ECO leaf slots, utilization, the four-state reset simulation and
-  the scan-shift simulation.
+Closed in this pass:
+- The fixed outline, asserted by the floorplan and the plan check, and the
+  locked die-area goal.
+- SRAM read outputs each drive a buffer in the pin-edge strip; diodes only
+  at the SRAM inputs. SRAM output capacitance no longer fails.
+- Port buffers at every input and output (port_buffers passes).
+- Reset and scan-enable location trees: recovery passes at every corner.
+- Clock tree: leaves of eight and six beside the ECO areas, a buf_16 behind
+  every clock gate, SRAM clocks tapped from the tree at the level that gives
+  1.1 ns of lead, clocks on Metal3 to Metal5. The antenna check passes.
+- Repair order at global route with the detailed-route gate, and a routed
+  repair stage (see Open for its state).
+- Antenna repair no longer empties the strips and ECO areas (runs/grt-01),
+  which was the cause of the first pass's -9.77 ns readback miss.
+- Setup at typical, recovery, removal and every shift-mode check pass.
+- Own checks: the supply check fails on an unfed SRAM, missing straps and an
+  unconnected pin; the utilization report fails on an input it cannot read
+  and on keep-outs left in a final database; the clock report reads each
+  corner's own parasitics (runs/checks-02).
+- Revision B: the RTL and bench patches, its unit bench, its sign-off level
+  with the outline and pins frozen and a 400-cell goal, the ECO script, and
+  the hand-off views for both revisions.
 
 Open:
-- Timing of the routed design (signoff/pending): setup -9.77 ns at the slow
-  corner on the APB readback multiplexer, whose long nets went unbuffered
-  after antenna repair, then the FIR's reduction tree and the solver's
-  divider; hold -0.51 ns into SRAM data inputs and -0.33 ns on scan paths;
-  recovery -1.99 ns on the core's reset tree. Timing repair on routed
-  parasitics made things worse and was taken out of this pass, and no ECO
-  has been run on the routed database yet.
-- Electrical (signoff/pending): slew on the same readback nets, and SRAM read
-  outputs loaded past their 64 fF by the antenna cells beside every gate they
-  drive.
-- Clock trees: clock-pin slew of 776 ps at typical on 67 pins (limit
-  150 ps), and a spread of 1.1 ns across the core by place. The SRAM clock
-  pins arrive 0.40 ns ahead of the registers on extracted parasitics
-  against the plan's 1 ns, and the clock report fails that rule
-  (an own row in signoff/pending).
-- Antenna: one clock leaf net at a ratio of 259 against 200, left after three
-  rounds of repair.
-- Mutants: 25 of 30 caught over all modules (85% needed) and 20 of 20 in
-  control logic. The five survivors change no output by reasoning and by
-  side-by-side runs (runs/mutants-01.rst), not by proof.
-- Size: the placed count is about twice the planned 32,000 cells, and the
-  locked limits file allows 64,000 where the requirement says about 32,000.
-- The flow's supply check did not fail on a grid with straps removed
-  (runs/flow-checks-01).
-- The own clock report reads one set of parasitics (the slow corner's) for
-  both corners, and the netlist simulations are zero-delay apart from a
-  100 ps register output delay. The utilization report reads 0.0% for both
-  ECO areas on the final database (32.5% and 18.6% after the tree), which
-  is not understood yet.
+- Revision B: the ECO's timing repair of its new cells (left out to fit the
+  time), the set_max_delay and false hold for the new held_clear to
+  read_clear crossing in the SDC, fanout repair of two ECO cells, and fill
+  removed only where new cells go. The ECO's GDS was built; its hand-off
+  views and revision A's were not built in this pass (`make handoff` was
+  checked on the gcd design and on placed databases only).
+- No `make signoff` from a clean checkout on the final commit, and no v1.0
+  tag.
+- Setup at the slow corner: -2.78 ns over 86 endpoints, the FIR's reduction
+  into group_sum. Global route read -1.48 ns and stopped detailed routing at
+  its gate; it was routed anyway with the reason recorded (runs/route-02).
+  Three attempts at the cause are recorded (runs/place-04-abc): ABC's delay
+  script, a required time for ABC's area script, and the two RTL changes.
+  The next one is a pipeline stage in the FIR's reduction (latency 6 to 7 of
+  10) and a working routed repair.
+- The routed repair stage stopped on DRT-1010 after extracting in its own
+  session; it now extracts in a separate session, which has not run on this
+  design. This layout had no routed repair (runs/route-02).
+- Hold: -0.04 to -0.08 ns on 3 to 9 scan paths into SCD; slew up to 5.1 ns on
+  57 pins and capacitance up to 400 fF on 3 pins at the slow corner, all on
+  paths that the routed repair would have taken.
+- Clock-pin slew at typical: 250 ps on 43 of 5,554 pins (limit 150 ps).
+  Register arrival spread 1.36 ns on placement parasitics (finding FP2).
+- Placement: the final database of this run still carried the partial
+  blockages, under which sign-off counts 7,409 cells as out of their rows.
+  The final stage now drops them (flow/drop_keep_outs.tcl); the sign-off of record ran on the database after that step, where placement and DRC pass (runs/signoff-02).
+- Eight clock leaves beside the ECO areas kept eight sinks (the own ECO slot
+  report fails), since the tree script measured from pins and the report
+  from cell outlines (runs/cts-02).
+- Mutants: 25 of 30 (85% needed). runs/mutants-02 derives why no input
+  reaches any of the five survivors, output_direct included.
+- The utilization report's 0.0% on the first pass's final database was not
+  reproduced; the report now fails where it cannot read a region.
+- Size: 68,362 cells against the requirement's "about 32,000"; the locked
+  limit allows 64,000 logic cells and passes.
 
 ## Building
 
@@ -132,19 +166,25 @@ KLayout's module.
 
 | Command | What it does |
 |---|---|
-| `make test` | model tests, then `signoff --only lock,design,bench,coverage,mutants` |
+| `make test` | model tests, `signoff --only lock,design,bench,coverage,mutants`, then revision B's unit bench with its fault and `signoff --only lock,design,bench,coverage` on revision B |
 | `make synth` | ORFS synthesis |
 | `make floorplan` | floorplan, macro placement, pins, scan replacement and power grid |
-| `make place` | global placement, scan stitching, ties, repair, legal placement |
-| `make cts` | clock trees, the SRAM clock branch, setup and hold repair |
-| `make grt` | antenna cells at the SRAMs, global route, electrical and antenna repair |
+| `make global` | global placement and scan stitching |
+| `make place` | ties, SRAM read buffers, reset and scan-enable trees, port buffers, repair, legal placement |
+| `make cts` | clock trees, gate drivers, SRAM taps, setup and hold repair |
+| `make grt` | antenna cells at the SRAM inputs, global route, repair in order, the detailed-route verdict |
 | `make route` | fill and detailed route with antenna repair |
-| `make final` | final database, DEF, netlist and SDC |
+| `make repair` | rounds of extraction, repair at three corners and incremental route on the routed database |
+| `make final` | final database, DEF, netlist and SDC, with the supply check |
 | `make gds` | the GDS, streamed by ORFS through KLayout |
 | `make check` | cell counts, density by region and the plan check |
 | `make layout-reports` | clock report, ECO leaf slots and utilization (LAYOUT_DB, SPEF) |
 | `make netlist-sims` | four-state reset simulation and scan-shift simulation (NETLIST) |
-| `make check-fault`, `make layout-faults`, `make netlist-faults` | the own checks on planted faults, each of which must fail |
+| `make check-fault`, `make layout-faults`, `make netlist-faults`, `make supply-faults` | the own checks on planted faults, each of which must fail |
+| `make eco-src`, `make eco-synth`, `make eco-unit` | revision B's patched RTL and bench, its synthesis, its unit bench |
+| `make -f Makefile -f flow/eco_flow.mk eco-route eco-gds` | revision B's routed database and GDS from revision A's |
+| `make handoff`, `make handoff-A`, `make handoff-B` | hand-off views of both revisions or one (build/handoff) |
+| `make pin-table` | doc/pins.rst from the floorplan database |
 | `make early` | `signoff --early` on the placed database |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the own checks, writes runs/figures.rst |
 | `make picture`, `make picture-routed` | the layout pictures |
