@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit a69b251.
+Written by flow/figures.py from the sign-off report and the own checks of commit e0e7291.
 Verdict: FAIL.
 
 .. list-table::
@@ -26,76 +26,76 @@ Verdict: FAIL.
      - fail
      - 1
    * - gatesim
-     - error
+     - pass
      - 0
    * - size
      - pass
      - 0
    * - equiv
-     - error
+     - pass
      - 0
    * - rtl
-     - error
+     - pass
      - 0
    * - structure
-     - error
+     - pass
      - 0
    * - crossings
-     - error
+     - pass
      - 0
    * - frozen
-     - error
+     - pass
      - 0
    * - placement
-     - error
+     - pass
      - 0
    * - macros
-     - error
+     - pass
      - 0
    * - grid
-     - error
+     - pass
      - 0
    * - routing
-     - error
+     - pass
      - 0
    * - antenna
-     - error
+     - pass
      - 0
    * - power
-     - error
+     - pass
      - 0
    * - ir
-     - error
+     - pass
      - 0
    * - drc
-     - error
+     - pass
      - 0
    * - lvs
-     - error
+     - pass
      - 0
    * - corners
-     - error
+     - pass
      - 0
    * - parasitics
-     - error
+     - pass
      - 0
    * - slack
-     - error
-     - 0
+     - fail
+     - 9
    * - clocks
-     - error
-     - 0
+     - fail
+     - 2
    * - electrical
-     - error
-     - 0
+     - fail
+     - 17
    * - sdc
-     - error
+     - pass
      - 0
    * - constrained
-     - error
+     - pass
      - 0
    * - exceptions
-     - error
+     - pass
      - 0
    * - rebuilt
      - n/a
@@ -104,7 +104,7 @@ Verdict: FAIL.
      - n/a
      - 0
    * - goals
-     - error
+     - pass
      - 0
    * - faults
      - n/a
@@ -118,8 +118,42 @@ Verdict: FAIL.
 
    * - Figure
      - Value
-
-Not in the report: placed_cells, cell_area_um2, core_width_um, core_height_um, core_area_um2, utilisation_pct, setup_slack_ns, hold_slack_ns, clock_latency_ns, clock_skew_ns, port_skew_ns, clock_slew_ps, wire_length_um, vias, router_violations, power_mw, ir_drop_pct, ir_drop_mv.
+   * - placed_cells
+     - 68527
+   * - cell_area_um2
+     - 967006.2528
+   * - core_width_um
+     - 2259.84
+   * - core_height_um
+     - 1508.22
+   * - core_area_um2
+     - 3408335.8848
+   * - utilisation_pct
+     - 57.847698291499086
+   * - setup_slack_ns
+     - -3.349571
+   * - hold_slack_ns
+     - -0.489092
+   * - clock_latency_ns
+     - 2.6283953287318242
+   * - clock_skew_ns
+     - 0.8138999999999998
+   * - port_skew_ns
+     - 0.36804067126817586
+   * - clock_slew_ps
+     - 249.661
+   * - wire_length_um
+     - 3842533.6
+   * - vias
+     - 456945
+   * - router_violations
+     - 0
+   * - power_mw
+     - 94.88607227767847
+   * - ir_drop_pct
+     - 0.4039166666666705
+   * - ir_drop_mv
+     - 4.847000000000046
 
 .. list-table::
    :header-rows: 1

@@ -88,4 +88,15 @@ blockages in the same way, went through revision B's level
 patched RTL's synthesis, the frozen outline, pins and ports, placement,
 routing, LVS and the bench pass. Setup (-3.35 ns), hold (-0.49 ns),
 electrical and clock slew fail; see the README and signoff/pending for the
-causes. @@BRUN@@
+causes. DRC is clean, and the 400-cell goal passes: the frozen check counts
+285 cells added, none moved and 128 removed, fill aside.
+
+::
+
+   SIGNOFF FAIL rumilly_eq_eco (not signed off): 26 passed; failed: mutants, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1720 s
+
+The verdict is FAIL rather than OPEN because revision B's pending rows were
+written after the run had read the pending list; they now stand for the
+next run.

@@ -27,8 +27,9 @@ stands in signoff/pending (setup at the slow corner, a few hold, slew and
 capacitance misses, clock slew at typical, the mutant score), and DRC, LVS,
 placement, routing, antenna, IR drop, equivalence and the bench pass.
 Revision B's ECO patch proved equivalent to the patched RTL's synthesis and
-kept the frozen outline, ports and pins, but its new paths miss setup and
-hold: the ECO's own timing repair was left out of the run, and the new
+kept the frozen outline, ports and pins with 285 cells added and none moved
+(DRC and LVS clean, SIGNOFF FAIL only on its misses), but its new paths miss
+setup and hold: the ECO's own timing repair was left out of the run, and the new
 STATUS-clear crossing has no bound in the SDC yet. Neither level is signed
 off, and the release is not tagged.
 
@@ -90,11 +91,12 @@ Revision B (run eco-01, sign-off signoff-02):
 | setup, typical and fast | as revision A | -0.23 and -0.12 ns, the held_clear to read_clear crossing | signoff slack |
 | hold | as revision A | -0.49 ns, the same crossing and pstrb into held_clear | signoff slack |
 | fanout | 8 | two ECO cells at 58 and 17 | signoff electrical |
-| equivalence with the patched RTL's synthesis | proved | pass | signoff equiv |
+| equivalence with the patched RTL's synthesis, and with the patched RTL | proved | pass | signoff equiv, rtl |
+| mutants | as revision A | 25 of 30 | signoff mutants |
 | frozen ports, pins, pin order, outline | unchanged from revision A | pass | signoff frozen |
-| cells added or moved by the ECO | at most 400 | 285 added and none moved by the patch; 111,443 by the tool's count, since the script places all fill again | ECO record, @@BGOAL@@ |
-| placement, routing, LVS, IR drop | legal, clean | pass | signoff |
-| DRC | clean | @@BDRC@@ | signoff drc |
+| cells added or moved by the ECO | at most 400 | 285 added, 0 moved, 128 removed | signoff frozen and goals (pass) |
+| placement, routing, LVS, IR drop | legal, clean, at most 3% | pass, IR 0.40% | signoff |
+| DRC | clean | clean | signoff drc |
 
 Closed in this pass:
 - The fixed outline, asserted by the floorplan and the plan check, and the
@@ -122,10 +124,14 @@ Closed in this pass:
 Open:
 - Revision B: the ECO's timing repair of its new cells (left out to fit the
   time), the set_max_delay and false hold for the new held_clear to
-  read_clear crossing in the SDC, fanout repair of two ECO cells, and fill
-  removed only where new cells go. The ECO's GDS was built; its hand-off
-  views and revision A's were not built in this pass (`make handoff` was
-  checked on the gcd design and on placed databases only).
+  read_clear crossing in the SDC, fanout repair of two ECO cells, and the
+  ECO script's own count, which includes the fill it places again (the
+  sign-off's frozen check counts 285). Both revisions' hand-off views were
+  built from the databases of run signoff-02 and passed their own check
+  (14 files each: GDS, netlist, LEF, SPEF at three corners, SDC for two modes,
+  Liberty for each mode and corner), by `make handoff-A` and `handoff-B`
+  pointed at copies of those databases; no `make handoff` from a clean
+  checkout.
 - No `make signoff` from a clean checkout on the final commit, and no v1.0
   tag.
 - Setup at the slow corner: -2.78 ns over 86 endpoints, the FIR's reduction
