@@ -29,9 +29,10 @@ module eq_fir #(
   localparam int LINE_LENGTH = NUM_TAPS - 2;
   localparam int SEEN_WIDTH = $clog2(CENTRE + 1);
 
-  // Product stage 1 reduces the rows of GROUP_SIZE multipliers together. Pairs take two
-  // more adder levels than single multipliers but halve the stage's flops.
-  localparam int GROUP_SIZE = 2;
+  // Product stage 1 reduces the rows of GROUP_SIZE multipliers together. Single
+  // multipliers take two adder levels fewer than pairs, and the routed slow corner
+  // needs those two levels, at the cost of twice the stage's flops.
+  localparam int GROUP_SIZE = 1;
   localparam int GROUPS = (MULTIPLIERS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PRODUCT_ROWS = 12;
   localparam int GROUP_ROWS = GROUP_SIZE * PRODUCT_ROWS;
