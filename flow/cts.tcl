@@ -107,14 +107,19 @@ puts "Clock gate drivers: $gates"
 # group of neighbouring loads. Its parent makes room the same way, so every
 # copy stays on the level of the driver it copies.
 set regions [plan_regions]
+# Distances are from cell outlines, as the ECO slot report measures them, with
+# 10 um more than its 50 um reach for the cells that legalization and repair
+# move later.
 proc near_eco { term } {
   global regions
-  lassign [$term getAvgXY] found x y
-  set x [microns $x]
-  set y [microns $y]
+  set box [[$term getInst] getBBox]
+  set cx0 [microns [$box xMin]]
+  set cy0 [microns [$box yMin]]
+  set cx1 [microns [$box xMax]]
+  set cy1 [microns [$box yMax]]
   foreach area {eco_north eco_south} {
     lassign [dict get $regions $area] x0 y0 x1 y1
-    if { hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1)) <= 50.0 } {
+    if { hypot(max($x0 - $cx1, 0.0, $cx0 - $x1), max($y0 - $cy1, 0.0, $cy0 - $y1)) <= 60.0 } {
       return 1
     }
   }
