@@ -42,7 +42,7 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_OBJECTS)/stamps/synth.sha
 # reaches the limits that no input at the ports can, in both banks, and a set
 # meeting a clear.
 ECO_UNIT := $(CURDIR)/build/eco/unit
-ECO_UNIT_RTL = $(addprefix $(ECO_SRC)/rtl/,eq_sync.sv eq_apb_regs.sv)
+ECO_UNIT_RTL = $(addprefix $(ECO_SRC)/rtl/,eq_sync.sv eq_apb_regs.sv eq_butterfly.sv)
 ECO_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module eq_overflow_tb
 
 .PHONY: eco-unit eco-unit-fault
@@ -55,7 +55,9 @@ eco-unit: $(ECO_SRC)/patched eco/overflow_tb.sv
 # The unit testbench must fail on an accumulator whose cross-spectrum wraps again
 eco-unit-fault: $(ECO_SRC)/patched eco/overflow_tb.sv
 	@mkdir -p $(ECO_UNIT)/fault
-	sed -e 's/{x_total_\(re\|im\)\[32\], {31{!x_total_\(re\|im\)\[32\]}}}/x_total_\1[31:0]/' $(ECO_SRC)/rtl/eq_accum.sv > $(ECO_UNIT)/fault/eq_accum.sv
+	sed -e 's/x_sum_re = {x_old\[31\], {31{!x_old\[31\]}}};/x_sum_re = x_wrapped_re;/' \
+	  -e 's/x_sum_im = {x_old\[63\], {31{!x_old\[63\]}}};/x_sum_im = x_wrapped_im;/' \
+	  $(ECO_SRC)/rtl/eq_accum.sv > $(ECO_UNIT)/fault/eq_accum.sv
 	! cmp -s $(ECO_SRC)/rtl/eq_accum.sv $(ECO_UNIT)/fault/eq_accum.sv
 	$(ECO_VERILATOR) -Mdir $(ECO_UNIT)/fault/obj -o overflow_tb $(ECO_UNIT_RTL) $(ECO_UNIT)/fault/eq_accum.sv eco/overflow_tb.sv > $(ECO_UNIT)/fault/build.log
 	$(ECO_UNIT)/fault/obj/overflow_tb > $(ECO_UNIT)/fault/run.log || true

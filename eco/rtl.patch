@@ -23,8 +23,8 @@
    logic        x_first_add;
    logic [7:0]  x_bin_add;
    logic [63:0] x_old;
-+  logic [32:0] x_total_re;
-+  logic [32:0] x_total_im;
++  logic        x_overflow_re;
++  logic        x_overflow_im;
 +  logic        x_saturates;
    logic [31:0] x_sum_re;
    logic [31:0] x_sum_im;
@@ -33,66 +33,78 @@
    logic        p_first_add;
    logic [7:0]  p_bin_add;
    logic [31:0] p_old;
-+  logic [32:0] p_total;
++  logic        p_carry;
 +  logic        p_saturates;
    logic [31:0] p_sum;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -153,11 +161,42 @@
+@@ -153,10 +161,13 @@
      p_old <= bank ? p1_read_data : p0_read_data;
    end
  
 -  // Accumulator adders. The first window of an epoch writes its products, and
--  // every other sum wraps in 32 bits.
--  assign x_sum_re = x_first_add ? x_product_add[31:0] : x_old[31:0] + x_product_add[31:0];
--  assign x_sum_im = x_first_add ? x_product_add[63:32] : x_old[63:32] + x_product_add[63:32];
--  assign p_sum = p_first_add ? p_product_add : p_old + p_product_add;
+-  // every other sum wraps in 32 bits. The adders are mapped apart, as in
 +  // Accumulator adders. The first window of an epoch writes its products. Every
 +  // other sum saturates, the cross-spectrum at the signed 32-bit limits and the
-+  // power at the unsigned one.
-+  assign x_total_re = {x_old[31], x_old[31:0]} + {x_product_add[31], x_product_add[31:0]};
-+  assign x_total_im = {x_old[63], x_old[63:32]} + {x_product_add[63], x_product_add[63:32]};
-+  assign p_total = {1'b0, p_old} + {1'b0, p_product_add};
++  // power at the unsigned one. The adders are mapped apart, as in
+   // eq_butterfly: mapped flat, each became a 32-bit carry chain, the worst
+-  // paths of the block at global route.
++  // paths of the block at global route. A signed sum overflows when both
++  // terms have one sign and the wrapped sum the other, and the power's sum
++  // when it carries out of bit 31.
+   logic [31:0] x_wrapped_re;
+   logic [31:0] x_wrapped_im;
+   logic [31:0] p_wrapped;
+@@ -165,9 +176,39 @@
+   eq_fast_adder #(.WIDTH(32)) u_x_im_adder (.a(x_old[63:32]), .b(x_product_add[63:32]), .sum(x_wrapped_im));
+   eq_fast_adder #(.WIDTH(32)) u_p_adder (.a(p_old), .b(p_product_add), .sum(p_wrapped));
+ 
+-  assign x_sum_re = x_first_add ? x_product_add[31:0] : x_wrapped_re;
+-  assign x_sum_im = x_first_add ? x_product_add[63:32] : x_wrapped_im;
+-  assign p_sum = p_first_add ? p_product_add : p_wrapped;
++  assign x_overflow_re = (x_old[31] == x_product_add[31]) && (x_wrapped_re[31] != x_old[31]);
++  assign x_overflow_im = (x_old[63] == x_product_add[63]) && (x_wrapped_im[31] != x_old[63]);
++  assign p_carry = (p_old[31] && p_product_add[31]) || ((p_old[31] || p_product_add[31]) && !p_wrapped[31]);
 +
 +  always_comb begin
 +    if (x_first_add) begin
 +      x_sum_re = x_product_add[31:0];
-+    end else if (x_total_re[32] != x_total_re[31]) begin
-+      x_sum_re = {x_total_re[32], {31{!x_total_re[32]}}};
++    end else if (x_overflow_re) begin
++      x_sum_re = {x_old[31], {31{!x_old[31]}}};
 +    end else begin
-+      x_sum_re = x_total_re[31:0];
++      x_sum_re = x_wrapped_re;
 +    end
 +  end
 +
 +  always_comb begin
 +    if (x_first_add) begin
 +      x_sum_im = x_product_add[63:32];
-+    end else if (x_total_im[32] != x_total_im[31]) begin
-+      x_sum_im = {x_total_im[32], {31{!x_total_im[32]}}};
++    end else if (x_overflow_im) begin
++      x_sum_im = {x_old[63], {31{!x_old[63]}}};
 +    end else begin
-+      x_sum_im = x_total_im[31:0];
++      x_sum_im = x_wrapped_im;
 +    end
 +  end
 +
 +  always_comb begin
 +    if (p_first_add) begin
 +      p_sum = p_product_add;
-+    end else if (p_total[32]) begin
++    end else if (p_carry) begin
 +      p_sum = 32'hFFFF_FFFF;
 +    end else begin
-+      p_sum = p_total[31:0];
++      p_sum = p_wrapped;
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      x_write_data <= {x_sum_im, x_sum_re};
-@@ -166,6 +205,20 @@
+@@ -176,6 +217,20 @@
  
    assign idle = !(x_enable || x_data || x_add || p_enable || p_data || p_add);
  
 +  // Sticky overflow flag. A saturating write in the cycle of a clear keeps it set.
-+  assign x_saturates = x_add && !x_first_add && ((x_total_re[32] != x_total_re[31]) || (x_total_im[32] != x_total_im[31]));
-+  assign p_saturates = p_add && !p_first_add && p_total[32];
++  assign x_saturates = x_add && !x_first_add && (x_overflow_re || x_overflow_im);
++  assign p_saturates = p_add && !p_first_add && p_carry;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin

@@ -154,10 +154,20 @@ module eq_accum (
   end
 
   // Accumulator adders. The first window of an epoch writes its products, and
-  // every other sum wraps in 32 bits.
-  assign x_sum_re = x_first_add ? x_product_add[31:0] : x_old[31:0] + x_product_add[31:0];
-  assign x_sum_im = x_first_add ? x_product_add[63:32] : x_old[63:32] + x_product_add[63:32];
-  assign p_sum = p_first_add ? p_product_add : p_old + p_product_add;
+  // every other sum wraps in 32 bits. The adders are mapped apart, as in
+  // eq_butterfly: mapped flat, each became a 32-bit carry chain, the worst
+  // paths of the block at global route.
+  logic [31:0] x_wrapped_re;
+  logic [31:0] x_wrapped_im;
+  logic [31:0] p_wrapped;
+
+  eq_fast_adder #(.WIDTH(32)) u_x_re_adder (.a(x_old[31:0]), .b(x_product_add[31:0]), .sum(x_wrapped_re));
+  eq_fast_adder #(.WIDTH(32)) u_x_im_adder (.a(x_old[63:32]), .b(x_product_add[63:32]), .sum(x_wrapped_im));
+  eq_fast_adder #(.WIDTH(32)) u_p_adder (.a(p_old), .b(p_product_add), .sum(p_wrapped));
+
+  assign x_sum_re = x_first_add ? x_product_add[31:0] : x_wrapped_re;
+  assign x_sum_im = x_first_add ? x_product_add[63:32] : x_wrapped_im;
+  assign p_sum = p_first_add ? p_product_add : p_wrapped;
 
   always_ff @(posedge clk) begin
     x_write_data <= {x_sum_im, x_sum_re};
