@@ -48,6 +48,8 @@ write_places $work/before.places
 exec $python $::env(FLOW_DIR)/eco_patch.py $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) \
   $work/before.v $work/before.places $work/patch.tcl $work/patch.txt >@ stdout 2>@ stderr
 apply_patch $work/patch.tcl
+# Revision B's own crossing names cells that only the patch adds.
+read_constraints $::env(FLOW_DIR)/../constraints/rumilly_eq_eco.sdc
 write_verilog $work/patched.v
 exec $python $::env(FLOW_DIR)/eco_logic.py check $::env(ECO_NETLIST) $work/patched.v \
   --before $work/before.v --names $::env(ECO_BASE_NETLIST) --work $work/check --ignore {port:scan_out*} >@ stdout 2>@ stderr

@@ -8,7 +8,7 @@ ECO_NETLIST := $(ECO_RESULTS)/1_2_yosys_flat.v
 ECO_LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_WORK ?= $(ECO_LOGS)/work
-ECO_SCRIPTS := $(addprefix flow/,eco.tcl eco_steps.tcl eco_patch.py eco_logic.py drop_keep_outs.tcl handoff_extract.tcl)
+ECO_SCRIPTS := $(addprefix flow/,eco.tcl eco_steps.tcl eco_patch.py eco_logic.py drop_keep_outs.tcl handoff_extract.tcl) constraints/rumilly_eq_eco.sdc
 
 # Flat netlists for the comparison
 %/1_2_yosys_flat.v: %/1_2_yosys.v flow/eco_flatten.tcl

@@ -20,6 +20,9 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # other extraction rule sets about its nominal one
 HANDOFF_SPEF_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 HANDOFF_MODES := func shift
+# Constraints read after each mode's own, by revision
+HANDOFF_SDC_A :=
+HANDOFF_SDC_B := constraints/rumilly_eq_eco.sdc
 HANDOFF_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_OPENROAD := openroad -exit -no_init -threads 1
 export HANDOFF_RCX_RULES HANDOFF_CORNERS HANDOFF_MODES
@@ -76,8 +79,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/%/$(DESIGN_NAME)_$(corner).sp
 
 # Constraints of each mode, with the copy for the timing views beside them
 $(HANDOFF_DIR)/%.sdc: $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_DIR)/$$(call handoff_revision,$$*)/$$(DESIGN_NAME)_$$(corner).spef) \
-    constraints/$$(DESIGN_NAME)_$$(call handoff_mode,$$*).sdc constraints/rumilly_eq_common.sdc flow/handoff_sdc.tcl flow/handoff_load.tcl
-	MODE=$(call handoff_mode,$*) MODE_SDC=constraints/$(DESIGN_NAME)_$(call handoff_mode,$*).sdc \
+    constraints/$$(DESIGN_NAME)_$$(call handoff_mode,$$*).sdc constraints/rumilly_eq_common.sdc \
+    $$(HANDOFF_SDC_$$(call handoff_revision,$$*)) flow/handoff_sdc.tcl flow/handoff_load.tcl
+	MODE=$(call handoff_mode,$*) \
+	MODE_SDC="constraints/$(DESIGN_NAME)_$(call handoff_mode,$*).sdc $(HANDOFF_SDC_$(call handoff_revision,$*))" \
 	HANDOFF_DB=$(HANDOFF_DB_$(call handoff_revision,$*)) HANDOFF_DIR=$(@D) \
 	  $(HANDOFF_OPENROAD) -log $(@D)/work/sdc_$(call handoff_mode,$*).log flow/handoff_sdc.tcl
 

@@ -19,16 +19,17 @@ foreach corner $corners {
 # A constraint that matches nothing would leave the hand-off SDC short of
 # it, so OpenSTA's warning stops the script here.
 set ::clock_tree_built 1
-set sdc_file $::env(MODE_SDC)
-utl::teeStringBegin
-set failed [catch { read_sdc $sdc_file } message]
-set log [utl::teeStringEnd]
-if { $failed } {
-  error "reading $sdc_file failed: $message"
-}
-set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
-if { [llength $misses] > 0 } {
-  error "[llength $misses] constraints in $sdc_file match nothing:\n[join $misses \n]"
+foreach sdc_file $::env(MODE_SDC) {
+  utl::teeStringBegin
+  set failed [catch { read_sdc $sdc_file } message]
+  set log [utl::teeStringEnd]
+  if { $failed } {
+    error "reading $sdc_file failed: $message"
+  }
+  set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
+  if { [llength $misses] > 0 } {
+    error "[llength $misses] constraints in $sdc_file match nothing:\n[join $misses \n]"
+  }
 }
 
 # The SDC is written under work/ and moved into place at the end, so a

@@ -43,11 +43,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rumilly_eq_func.sdc"]
+sdc = ["constraints/rumilly_eq_func.sdc", "constraints/rumilly_eq_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rumilly_eq_shift.sdc"]
+sdc = ["constraints/rumilly_eq_shift.sdc", "constraints/rumilly_eq_eco.sdc"]
 
 # Port drivers and loads, in every mode
 [[timing.port]]
