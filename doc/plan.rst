@@ -501,6 +501,15 @@ the 0.05 ns hold uncertainty two neighbouring registers may differ by about
 between neighbours is the tree's target; a larger spread across the die is
 paid for by hold cells only where registers that far apart talk.
 
+Arithmetic. Each FIR multiplier's Booth rows (12 of them) are reduced to
+two in five levels of full adders and registered, one group a multiplier;
+groups of two took seven levels and were the worst routed paths (run
+signoff-02). The next stage sums the six groups' twelve rows in five
+levels. The carry-propagate adders of the butterfly (41 bits) and of the
+accumulator's read-modify-write (three of 32 bits) are eq_fast_adder
+instances, a module kept through synthesis so that ABC maps each alone:
+mapped flat, area recovery turned them into carry chains of 30 to 40 levels.
+
 Repair order. Placement repairs electrical rules and then setup by sizing,
 pin swaps and cloning. After the tree the SDC is read again and setup, then
 hold with a setup margin of 0.5 ns, are repaired at both corners. Global

@@ -169,6 +169,7 @@ module eq_solver #(
   logic        product_valid;
   logic        product_second;
   logic signed [41:0] product;
+  logic [41:0] product_total;
 
   // Transform and tap window
   logic [2:0]  stage;
@@ -295,9 +296,18 @@ module eq_solver #(
   assign response_exponent = 10'sd26 - $signed({5'd0, c_shift}) + q_exponent;
 
   // Squares as h * (h >>> 5), never negative
+  // This adder and the multiplier's are eq_fast_adder instances, as in
+  // eq_butterfly: mapped flat, the multiplier's became a 36-level carry
+  // chain, the worst path of the block at global route.
   logic signed [42:0] square_sum;
+  logic [42:0] square_total;
 
-  assign square_sum = (product_second ? accumulator : 43'sd0) + 43'(product);
+  eq_fast_adder #(.WIDTH(43)) u_square_adder (
+    .a   (product_second ? accumulator : 43'sd0),
+    .b   (43'(product)),
+    .sum (square_total)
+  );
+  assign square_sum = $signed(square_total);
 
   // Alignment against lambda
   logic signed [9:0] align_difference;
@@ -458,9 +468,15 @@ module eq_solver #(
     if (partial_high) begin
       product <= 42'(partial);
     end else if (partial_middle || partial_low) begin
-      product <= (product <<< 6) + 42'(partial);
+      product <= $signed(product_total);
     end
   end
+
+  eq_fast_adder #(.WIDTH(42)) u_product_adder (
+    .a   (product <<< 6),
+    .b   (42'(partial)),
+    .sum (product_total)
+  );
 
   // Transform addressing: stage s pairs p and p + 2^s with bit s of p clear
   logic [7:0] low_mask;
