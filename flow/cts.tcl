@@ -25,10 +25,14 @@ foreach term $sram_pins {
 # Register trees
 # The kit's Liberty fanout limit of 8 binds clock nets too, so leaves take
 # eight sinks. Buffers every 100 um keep the trunk's slew within the limit.
+# The builder's obstruction handling moved leaf drivers whose tree point fell
+# on a macro past the next macro row, up to 350 um from their sinks (250 ps
+# of clock slew at typical in signoff-02). Without it the legalizer puts them
+# on the nearest free site, beside the macro's edge.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 -balance_levels -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_buffer sg13g2_buf_8 -repair_clock_nets
+  -sink_clustering_buffer sg13g2_buf_8 -repair_clock_nets -no_obstruction_aware
 write_db $::env(RESULTS_DIR)/4_0_built.odb
 
 # Tree helpers
