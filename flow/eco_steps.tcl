@@ -270,9 +270,8 @@ proc eco_remove { inst_name } {
 proc repair_new_cells { before_places parasitics } {
   global routed
   set held [hold_old_cells $before_places]
-  if { $parasitics == "extracted" } {
-    extract repair
-  } else {
+  # Extracted parasitics are those that the caller has just read.
+  if { $parasitics != "extracted" } {
     estimate_parasitics -global_routing
   }
   set before_nets [net_signatures]
