@@ -125,3 +125,33 @@ without fill, over the core.
      - 68,519
      - not read
 
+   * - :doc:`grt-02` (grt-02a)
+     - 97a4b45
+     - global route
+     - -0.77 (global route)
+     - -6.01
+     - +0.03
+     - none
+     - not run
+     - 67,863
+     - not read
+   * - :doc:`grt-02` (grt-02b)
+     - 868743a
+     - global route
+     - -0.29 (global route)
+     - -2.14
+     - +0.02
+     - none
+     - not run
+     - 68,121
+     - not read
+   * - :doc:`grt-02` (grt-02c)
+     - 9d645a4
+     - global route
+     - -0.149 (global route)
+     - -0.43
+     - +0.05
+     - none
+     - not run
+     - 68,598
+     - not read
