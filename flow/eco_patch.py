@@ -311,16 +311,32 @@ def saturation(patch, db):
 
 
 def limit_fanout(patch):
-    """Database nets that the patch pushed past the fanout limit hand their
-    new loads to a buffer placed among them."""
+    """Nets that the patch pushed past the fanout limit hand their new loads
+    to buffers placed among them, eight to a buffer. A new net counts all its
+    loads as new. Rounds repeat until no net is over, since a net with more
+    than 64 new loads then drives more than eight buffers."""
+    added = 0
+    for _ in range(4):
+        buffered_nets = limit_fanout_round(patch)
+        added += buffered_nets
+        if buffered_nets == 0:
+            break
+    return added
+
+
+def limit_fanout_round(patch):
     added = 0
     for net in list(patch.loads):
-        if patch.fanout(net) <= FANOUT_LIMIT or net in patch.new_nets:
+        if patch.fanout(net) <= FANOUT_LIMIT:
             continue
-        before = len([1 for inst, _ in patch.db.loads.get(net, []) if not patch.is_antenna(inst)])
-        new_loads = [(inst, pin) for inst, pin in patch.loads[net] if (inst, pin) not in patch.db.loads.get(net, [])]
-        if not new_loads:
+        old_loads = [] if net in patch.new_nets else patch.db.loads.get(net, [])
+        new_loads = [(inst, pin) for inst, pin in patch.loads[net] if (inst, pin) not in old_loads]
+        kept = len([1 for inst, _ in old_loads if not patch.is_antenna(inst)])
+        if kept + (len(new_loads) + FANOUT_LIMIT - 1) // FANOUT_LIMIT >= patch.fanout(net):
             continue
+        # neighbours share a buffer
+        located = lambda load: patch.hints.get(load[0]) or patch.place(load[0]) or (0, 0)
+        new_loads.sort(key=lambda load: (located(load)[0] // 100000, located(load)[1]))
         for start in range(0, len(new_loads), FANOUT_LIMIT):
             group = new_loads[start:start + FANOUT_LIMIT]
             places = [patch.hints.get(inst) or patch.place(inst) for inst, _ in group]

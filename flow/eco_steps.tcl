@@ -280,14 +280,17 @@ proc repair_new_cells { before_places parasitics } {
   # The estimator keeps the nets that the patch changed as invalid, and
   # repair then stops on EST-0104 with routed parasitics. The repair then
   # runs on placement parasitics, which it can update.
+  # The resizer stops with RSZ-3006 where a net it would buffer has loads
+  # among the held cells; that is recorded like a failed repair step.
   if { [catch { repair_design -slew_margin 0 -cap_margin 0 } message] } {
     if { ![string match "*EST-0104*" $message] } {
-      error $message
-    }
-    record_line "repair on placement parasitics after EST-0104"
-    estimate_parasitics -placement
-    if { [catch { repair_design -slew_margin 0 -cap_margin 0 } message] } {
       record_line "repair_design failed: $message"
+    } else {
+      record_line "repair on placement parasitics after EST-0104"
+      estimate_parasitics -placement
+      if { [catch { repair_design -slew_margin 0 -cap_margin 0 } message] } {
+        record_line "repair_design failed: $message"
+      }
     }
   }
   # A repair step that fails leaves the patch as it is, and the record says so.

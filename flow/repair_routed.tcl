@@ -93,17 +93,21 @@ proc net_signatures { } {
 extract round0 $::env(RESULTS_DIR)/5_2_route.odb
 set best [figures round0]
 set best_db $::env(RESULTS_DIR)/5_2_route.odb
-# Each round reroutes the whole block incrementally, about 15 minutes on
-# eight threads, so one round is the default and ROUTED_REPAIR_ROUNDS asks
-# for more.
-set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 1 }]
+# Each round reroutes the nets it changed, about 15 minutes on eight threads
+# with the extraction. The first round left a few capacitance misses that
+# the next extraction showed, so two rounds are the default and
+# ROUTED_REPAIR_ROUNDS asks for another number.
+set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 2 }]
 for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental
 
   # Repair
-  repair_design -slew_margin 0 -cap_margin 0
+  # The nets it changes are estimated from placement until the next
+  # extraction, which read up to 23% more capacitance on them, hence the
+  # margins.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
   legalize
