@@ -207,15 +207,20 @@ doc/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.py flow/write_def.tcl
 # check of the sign-off command on both levels and the own checks on both
 # final layouts, and writes runs/figures.rst and runs/figures-eco.rst. The
 # verdicts and the own checks decide the exit status, after the figures are
-# written.
+# written. The two levels are judged side by side, each with half the
+# threads, and their output is printed when both have ended.
 SIGNOFF_OUT := build/signoff/rumilly_eq
+SIGNOFF_THREADS := 7
 SIGNOFF_OUT_ECO := build/signoff/rumilly_eq_eco
 ECO_REPORTS_DIR := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 .PHONY: signoff own-checks own-checks-eco
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/rumilly_eq.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --record || status=1; \
-	signoff run signoff/rumilly_eq_eco.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --record || status=1; \
+	signoff run signoff/rumilly_eq.toml -j $(SIGNOFF_THREADS) -D variant=$(FLOW_VARIANT) --record > build/signoff-A.log 2>&1 & a=$$!; \
+	signoff run signoff/rumilly_eq_eco.toml -j $(SIGNOFF_THREADS) -D variant=$(FLOW_VARIANT) --record > build/signoff-B.log 2>&1 & b=$$!; \
+	wait $$a || status=1; \
+	wait $$b || status=1; \
+	cat build/signoff-A.log build/signoff-B.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(PYTHON_EXE) flow/figures.py $(SIGNOFF_OUT)/report.json $(REPORTS_DIR) runs/figures.rst $$(git rev-parse --short HEAD); \

@@ -293,3 +293,33 @@ These came from the runs that followed the first pass.
      - make supply-faults, in CI
      - each fault fails as it should
 
+   * - FP9
+     - The same flat mapping made the accumulator's three 32-bit
+       read-modify-write adders and the solver's multiplier accumulate into
+       carry chains of 36 to 40 levels, the worst paths at global route once
+       the FIR was faster (-0.77 and -0.29 ns, runs/grt-02).
+     - serious
+     - Both are eq_fast_adder instances (RTL changes, commits 77ab63a and
+       40a6036); revision B saturates from the wrapped sums.
+     - bench, slack check
+     - bench passes; neither is among the worst paths at global route
+       (runs/grt-02)
+   * - FP10
+     - Groups of two FIR multipliers reduce 24 Booth rows in seven adder
+       levels, the worst routed paths of signoff-02 (-2.78 ns).
+     - serious
+     - One multiplier a group, five levels (RTL change, commit b4563ec);
+       latency stays 6.
+     - bench, slack check
+     - bench passes; global route -0.149 ns on one weak driver
+       (runs/grt-02)
+   * - FP11
+     - The tree builder's obstruction handling put 336 of 790 leaf drivers
+       more than 100 um from their sinks, up to 350 um across a macro row,
+       the cause of signoff-02's clock slew at typical.
+     - serious
+     - The tree is built with -no_obstruction_aware, and the legalizer
+       places those drivers beside the macro's edge (commit 9d645a4).
+     - signoff clocks
+     - 6 clock pins over 150 ps on placement parasitics, from 265
+       (runs/grt-02); see the sign-off record for extracted figures

@@ -105,8 +105,8 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
 
   # Repair
   # The nets it changes are estimated from placement until the next
-  # extraction, which read up to 23% more capacitance on them, hence the
-  # margins.
+  # extraction, which found up to 0.37 pF on nets it had repaired to the
+  # 0.30 pF limit, hence the margins.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
