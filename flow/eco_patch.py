@@ -581,14 +581,21 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
     # hand-built set terms of the three lanes in one nand. The flag sits
     # beside the accumulator, and its long wire is its output to the
     # readback, which has a cycle to spare.
+    # Where synthesis merged the hold term into a gate with a lane's data,
+    # the term is built here from the flag and the clear.
     instance = eco.register_of[OVERFLOW]
-    keep, top = keep_of_flag(eco, instance)
-    if not top.startswith("sg13g2_nand"):
-        raise RuntimeError("the overflow flag's first gate is %s, not a nand" % top)
     near = terms["hint"]
     patch.hints[instance] = near
     patch.fixed.add(instance)
-    keep_n = reuse.copy(keep, near, leaves)
+    keep, top = keep_of_flag(eco, instance)
+    if keep is not None and top.startswith("sg13g2_nand"):
+        keep_n = reuse.copy(keep, near, leaves)
+    else:
+        clear, inverted = clear_of_flag(eco, instance)
+        clear_n = reuse.copy(clear, near, leaves)
+        if not inverted:
+            clear_n = patch.gate("sg13g2_inv_1", {"A": clear_n}, "flag_clear_n", near)
+        keep_n = patch.gate("sg13g2_nand2_1", {"A": leaves["reg:" + OVERFLOW], "B": clear_n}, "flag_keep_n", near)
     flag_next = patch.gate("sg13g2_nand4_1", {"A": terms["re"], "B": terms["im"], "C": terms["power"], "D": keep_n},
                            "flag_next", near)
     patch.move(instance, "D", flag_next)
@@ -716,7 +723,37 @@ def keep_of_flag(eco, instance):
         leaves = support(eco, net)
         if flag in leaves and not any("_old" in leaf or "_product" in leaf for leaf in leaves):
             return net, master
-    raise RuntimeError("the overflow flag's hold term was not found")
+    return None, master
+
+
+def clear_of_flag(eco, instance):
+    """The flag's clear in the ECO netlist and whether the net found is its
+    complement: the net in the flag's fan-in with the widest support that
+    holds read_clear and nothing but APB registers. A clear is rare under
+    the random words, so a net set in most of them is the complement."""
+    best = None
+    seen = set()
+    pending = [eco.pin(instance, "D")]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if eco.leaf_name(net) is not None:
+            continue
+        leaves = support(eco, net)
+        if leaves and all(leaf.startswith("reg:u_apb_regs.") for leaf in leaves) \
+                and any("read_clear" in leaf for leaf in leaves):
+            if best is None or len(leaves) > len(best[1]):
+                best = (net, leaves)
+            continue
+        driver, _ = eco.driver[net]
+        master, pins = eco.instances[driver]
+        pending.extend(pins[p][0] for p in eco.cells[master].inputs if p in pins)
+    if best is None:
+        raise RuntimeError("the overflow flag's clear was not found")
+    ones = bin(eco.value(best[0]) & eco_logic.MASK).count("1")
+    return best[0], ones > eco_logic.WIDTH // 2
 
 
 def write_patch(patch, places, path):

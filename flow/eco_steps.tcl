@@ -302,6 +302,11 @@ proc repair_new_cells { before_places parasitics } {
       record_line "[lindex $step 0] [lindex $step 1] failed: $message"
     }
   }
+  if { [catch { hold_delay_cells $before_places } message] } {
+    record_line "hold delay cells failed: $message"
+  } else {
+    record_line "hold delay cells: $message"
+  }
   release_old_cells $held
   record_line "repair: [repair_changes $places]"
   set locked [lock_cells $before_places]
@@ -310,6 +315,30 @@ proc repair_new_cells { before_places parasitics } {
   global_connect
   record_line "nets rerouted after repair: [destroy_changed_wires $before_nets]"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_repair.rpt
+}
+
+# Hold at the new flops
+# repair_timing -hold stops on the held cells (RSZ-3009), so a new flop whose
+# data input misses hold gets delay cells of its own there, up to three.
+proc hold_delay_cells { before_places } {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before_places [$inst getName]] || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/D"]
+    for { set round 0 } { $pin != "" && $round < 3 } { incr round } {
+      set slack [get_property $pin slack_min]
+      if { $slack == "" || $slack == "INF" || $slack >= 0.02 } {
+        break
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+  return $added
 }
 
 # Detailed route, antenna repair with further routes, then fill
