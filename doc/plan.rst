@@ -482,8 +482,11 @@ that way (recovery slack +3.1 ns at placement, +3.2 ns at global route), so
 no local reset stage is needed.
 
 Clock tree. Leaves take eight sinks, the Liberty fanout limit, and six
-beside the ECO areas, which leaves the ECO's flops two free slots on every
-leaf there. Each of the 13 clock gates (the kit has only size 1) drives a
+beside the ECO areas (measured from cell outlines, as the ECO slot report
+measures), which leaves the ECO's flops two free slots on every leaf there.
+The tree builder runs without its obstruction handling, which had moved leaf
+drivers whose tree point fell on a macro up to 350 um from their sinks; the
+legalizer puts such a driver beside the macro's edge instead. Each of the 13 clock gates (the kit has only size 1) drives a
 buf_16 beside it, and the gated tree hangs on that. The SRAM clock pins are
 taken off the register tree before it is built and hang on the tree's own
 nets: for each SRAM the net whose arrival, plus a branch of buf_16
@@ -516,11 +519,11 @@ hold with a setup margin of 0.5 ns, are repaired at both corners. Global
 route repairs electrical rules, setup, hold (setup margin 0.2 ns), antennas,
 then electrical rules and setup again on what the diodes changed, and
 detailed routing starts only with hold met and setup within 2% of the period.
-The routed database then goes through rounds of extraction with the kit's
-OpenRCX rules (capacitance 12% up at slow and down at fast, as the sign-off
-builds its corners), repair of slew, capacitance, setup and hold at the
-slow, typical and fast corners, incremental route and antenna repair, kept
-while a round improves.
+The routed database then goes through up to two rounds of extraction with
+the kit's OpenRCX rules (capacitance 12% up at slow and down at fast, as the
+sign-off builds its corners), repair of slew and capacitance with a 10%
+margin, setup and hold at the slow, typical and fast corners, incremental
+route and antenna repair, kept while a round improves.
 
 Equivalence. The references on equivalence checking of RTL against gate
 netlists (section Unsupported Yosys Optimizations) and of ECO netlists

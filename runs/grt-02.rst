@@ -38,20 +38,30 @@ The next worst path was the solver's serial multiplier, whose accumulate
                                     -0.29   slack (VIOLATED)
 
 That adder and the solver's 43-bit square sum are ``eq_fast_adder``
-instances too (run grt-02c). The same run built the clock tree without the
-tree builder's obstruction handling (see below).
-
-In grt-02c the worst path is one FIR reduction path whose last gate, an
-``xnor2_1``, drives a long wire into its flop (1.33 ns of slew, 1.06 ns of
-delay). Setup repair stopped there::
+instances too (run grt-02c). In grt-02c the worst path is one FIR reduction
+path whose last gate, an ``xnor2_1``, drives a long wire into its flop
+(1.33 ns of slew, 1.06 ns of delay). Setup repair stopped there::
 
    setup -0.149 ns (at least -0.145), hold 0.047 ns (at least 0), overflow 0
    not ready
 
-The gate refused detailed routing by 4 ps. We routed it with
-``ROUTE_DESPITE_GATE`` and the reason, which ``5_2_route_gate.txt`` keeps,
-and left the path to the routed repair, since the cause is one weak driver
-and not a structure.
+The tree change below (commit 9d645a4) was meant for grt-02c, but its
+clock-tree stage had taken its input checksums a few seconds before the
+change arrived in the checkout, so grt-02c's tree is the obstruction-aware
+one. The next ``make`` in that checkout saw the new script and rebuilt the
+tree and global route (run grt-02d, the layout of record). There the tree
+itself met setup (+0.05 ns after its repair), but global route read worse:
+setup repair reached -0.27 ns, and antenna repair and the incremental route
+took it to -0.41 ns with hold at -0.08 ns, on ``u_sched.solver_lambda``::
+
+   setup -0.407 ns (at least -0.145), hold -0.081 ns (at least 0), overflow 0
+   not ready
+
+We routed grt-02d with ``ROUTE_DESPITE_GATE``. Its reason was written for
+grt-02c and quotes that run's -0.149 ns, which is wrong for this layout;
+``5_2_route_gate.txt`` keeps both the reason and the gate's own figures
+above. The routed repair then took setup from -0.603 to -0.268 ns and hold
+to +0.029 ns in two rounds (runs/signoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +111,8 @@ and not a structure.
      - 68,121
      - ``u_solver.product[37]``
    * - grt-02c
-     - 9d645a4
-     - solver adders apart, tree without obstruction handling
+     - 40a6036
+     - solver adders apart
      - -0.03
      - -0.08
      - -0.67
@@ -111,9 +121,20 @@ and not a structure.
      - 0
      - 68,598
      - ``u_fir.group_sum_im[207]``
+   * - grt-02d
+     - 9d645a4
+     - tree without obstruction handling
+     - -0.03
+     - +0.05
+     - -1.17
+     - -0.41
+     - -0.08
+     - 0
+     - 68,592
+     - ``u_sched.solver_lambda[0]``
 
 Global route used 25.5% of the routing resources in grt-02c (Metal2 40%,
-Metal3 41%) with no overflow on any layer, and 4.87 m of wire. grt-02a was
+Metal3 41%) and 24.6% in grt-02d, with no overflow on any layer. grt-02a was
 routed to test the routed stages and then stopped in detailed routing when
 grt-02b superseded it.
 
@@ -163,5 +184,9 @@ What was not checked
 --------------------
 
 The comparison of the trees is on placement parasitics, not extracted ones;
-the routed figures are in the sign-off record. The runs grt-02a and grt-02b
-were not routed to the end, so their routed figures are unknown.
+the routed figures are in the sign-off record. Whether the new tree or the
+placement's noise cost grt-02d its 0.26 ns against grt-02c was not
+separated. grt-02a was stopped in detailed routing. grt-02b was routed and
+repaired to -0.081 ns setup and +0.023 ns hold (one round), and a sign-off
+run of it (not of record) read the same -0.081 ns, with clock slew at
+typical still failing (286 ps on 54 pins) on its obstruction-aware tree.

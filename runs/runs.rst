@@ -146,7 +146,7 @@ without fill, over the core.
      - 68,121
      - not read
    * - :doc:`grt-02` (grt-02c)
-     - 9d645a4
+     - 40a6036
      - global route
      - -0.149 (global route)
      - -0.43
@@ -154,4 +154,14 @@ without fill, over the core.
      - none
      - not run
      - 68,598
+     - not read
+   * - :doc:`grt-02` (grt-02d)
+     - 9d645a4
+     - global route
+     - -0.41 (global route)
+     - -3.29
+     - -0.08
+     - none
+     - not run
+     - 68,592
      - not read
