@@ -128,7 +128,10 @@ if { $antennas > 0 || $violations > 0 } {
 
 # The final database keeps no partial blockage, and the gaps under them
 # get their fill (flow/drop_keep_outs.tcl).
+# The fill of the last route is taken out first: placed again around it,
+# the new fill overlapped it (DPL-0033).
 source $::env(FLOW_DIR)/drop_keep_outs.tcl
+remove_fillers
 drop_partial_blockages
 utl::teeStringBegin
 check_placement -verbose

@@ -24,7 +24,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
 	ECO_INPUT=$(ECO_INPUT) ECO_WORK=$(ECO_WORK) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) PYTHON_EXE=$(PYTHON_EXE) \
 	ECO_NETLIST=$(ECO_NETLIST) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-	  openroad -exit -no_init -threads 4 -log $(ECO_LOGS)/6_eco.log flow/eco.tcl
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_LOGS)/6_eco.log flow/eco.tcl
 
 # GDS of revision B, streamed by ORFS as for revision A
 eco-gds: $(ECO_RESULTS)/6_final.gds

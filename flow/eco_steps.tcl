@@ -317,25 +317,43 @@ proc repair_new_cells { before_places parasitics } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_repair.rpt
 }
 
-# Hold at the new flops
-# repair_timing -hold stops on the held cells (RSZ-3009), so a new flop whose
-# data input misses hold gets delay cells of its own there, up to three.
+# Hold at the patch's flops
+# repair_timing -hold stops on the held cells (RSZ-3009), so a flop input
+# that a new cell drives, or any input of a new flop, gets delay cells of
+# its own there when it misses hold, up to two.
 proc hold_delay_cells { before_places } {
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $before_places [$inst getName]] || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
+    if { ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
       continue
     }
-    set pin [get_pins -quiet "[$inst getName]/D"]
-    for { set round 0 } { $pin != "" && $round < 3 } { incr round } {
-      set slack [get_property $pin slack_min]
-      if { $slack == "" || $slack == "INF" || $slack >= 0.02 } {
-        break
+    set new_flop [expr { ![dict exists $before_places [$inst getName]] }]
+    foreach input {D SCD} {
+      set term [$inst findITerm $input]
+      set net [$term getNet]
+      if { $net == "NULL" } {
+        continue
       }
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-      incr added
+      set driver NULL
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { !$new_flop && ($driver == "NULL" || [dict exists $before_places [$driver getName]]) } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/$input"]
+      for { set round 0 } { $pin != "" && $round < 2 } { incr round } {
+        set slack [get_property $pin slack_min]
+        if { $slack == "" || $slack == "INF" || $slack >= 0.0 } {
+          break
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [microns $x] [microns $y]] \
+          -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        incr added
+      }
     }
   }
   return $added
