@@ -130,11 +130,18 @@ REPORT_OPENROAD := openroad -exit -no_init -threads 2
 LAYOUT_DB ?= $(RESULTS_DIR)/4_cts.odb
 .PHONY: layout-reports layout-faults
 layout-reports: $(LAYOUT_DB)
+	$(MAKE) layout-reports-run LAYOUT_DB=$<
+
+# The reports alone, on a database that exists. A REPORTS_DIR given on the
+# command line must not reach the stage rules, whose inputs name it.
+.PHONY: layout-reports-run netlist-sims-run
+layout-reports-run:
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	test -s $(LAYOUT_DB)
 	status=0; \
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/clock_report.log flow/clock_report.tcl || status=1; \
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/eco_slots.log flow/eco_slots.tcl || status=1; \
-	DB=$< $(REPORT_OPENROAD) -log $(LOG_DIR)/utilization.log flow/utilization.tcl || status=1; \
+	DB=$(LAYOUT_DB) $(REPORT_OPENROAD) -log $(REPORTS_DIR)/clock_report.log flow/clock_report.tcl || status=1; \
+	DB=$(LAYOUT_DB) $(REPORT_OPENROAD) -log $(REPORTS_DIR)/eco_slots.log flow/eco_slots.tcl || status=1; \
+	DB=$(LAYOUT_DB) $(REPORT_OPENROAD) -log $(REPORTS_DIR)/utilization.log flow/utilization.tcl || status=1; \
 	exit $$status
 
 # Each report must fail on a copy of the tree database with its fault planted
@@ -182,7 +189,11 @@ NETLIST ?= $(RESULTS_DIR)/6_final.v
 NETSIM_DIR := $(WORK_HOME)/netsim
 .PHONY: netlist-sims netlist-faults
 netlist-sims: $(NETLIST)
+	$(MAKE) netlist-sims-run NETLIST=$<
+
+netlist-sims-run:
 	@mkdir -p $(REPORTS_DIR)
+	test -s $(NETLIST)
 	$(PYTHON_EXE) tb/netlist/reset_check.py $(NETLIST) $(NETSIM_DIR)/reset > $(REPORTS_DIR)/reset_check.txt 2>&1 || (tail -20 $(REPORTS_DIR)/reset_check.txt; exit 1)
 	$(PYTHON_EXE) tb/netlist/scan_check.py $(NETLIST) $(NETSIM_DIR)/scan > $(REPORTS_DIR)/scan_check.txt 2>&1 || (tail -20 $(REPORTS_DIR)/scan_check.txt; exit 1)
 
@@ -239,8 +250,8 @@ own-checks: check
 own-checks-eco:
 	status=0; \
 	SPEF_SLOW=$(SIGNOFF_OUT_ECO)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT_ECO)/parasitics/fast_1p32V_m40C.spef \
-	  FINAL_LAYOUT=1 $(MAKE) layout-reports LAYOUT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
-	$(MAKE) netlist-sims NETLIST=$(ECO_RESULTS)/6_final.v REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
+	  FINAL_LAYOUT=1 $(MAKE) layout-reports-run LAYOUT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
+	$(MAKE) netlist-sims-run NETLIST=$(ECO_RESULTS)/6_final.v REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
 	exit $$status
 
 # Routed layout picture, committed as doc/routed.png
