@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit e0e7291.
-Verdict: FAIL.
+Written by flow/figures.py from the sign-off report and the own checks of commit 089abca.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ Verdict: FAIL.
      - Status
      - Failed items
    * - lock
-     - pass
+     - n/a
      - 0
    * - design
      - pass
@@ -23,7 +23,7 @@ Verdict: FAIL.
      - pass
      - 0
    * - mutants
-     - fail
+     - open
      - 1
    * - gatesim
      - pass
@@ -80,14 +80,14 @@ Verdict: FAIL.
      - pass
      - 0
    * - slack
-     - fail
-     - 9
+     - open
+     - 1
    * - clocks
-     - fail
+     - open
      - 2
    * - electrical
-     - fail
-     - 17
+     - open
+     - 14
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 68527
+     - 68859
    * - cell_area_um2
-     - 967006.2528
+     - 983314.08
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 57.847698291499086
+     - 58.32616719102063
    * - setup_slack_ns
-     - -3.349571
+     - -1.244695
    * - hold_slack_ns
-     - -0.489092
+     - 0.004368
    * - clock_latency_ns
-     - 2.6283953287318242
+     - 2.5402606026894867
    * - clock_skew_ns
-     - 0.8138999999999998
+     - 1.0705879999999999
    * - port_skew_ns
-     - 0.36804067126817586
+     - 0.18897460268948674
    * - clock_slew_ps
-     - 249.661
+     - 261.905
    * - wire_length_um
-     - 3842533.6
+     - 3675568.02
    * - vias
-     - 456945
+     - 454761
    * - router_violations
      - 0
    * - power_mw
-     - 94.88607227767847
+     - 92.86214891231037
    * - ir_drop_pct
-     - 0.4039166666666705
+     - 0.15441666666665688
    * - ir_drop_mv
-     - 4.847000000000046
+     - 1.8529999999998825
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +165,11 @@ Verdict: FAIL.
      - missing
      - 0
    * - clock_report.txt
-     - missing
+     - pass
      - 0
    * - eco_slots.txt
-     - missing
+     - pass
      - 0
    * - utilization.txt
-     - missing
-     - 0
+     - fail
+     - 1

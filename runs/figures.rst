@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 18b773e.
+Written by flow/figures.py from the sign-off report and the own checks of commit 089abca.
 Verdict: OPEN.
 
 .. list-table::
@@ -11,7 +11,7 @@ Verdict: OPEN.
      - Status
      - Failed items
    * - lock
-     - pass
+     - n/a
      - 0
    * - design
      - pass
@@ -81,13 +81,13 @@ Verdict: OPEN.
      - 0
    * - slack
      - open
-     - 7
+     - 1
    * - clocks
      - open
      - 2
    * - electrical
      - open
-     - 10
+     - 6
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 68362
+     - 68637
    * - cell_area_um2
-     - 965101.1328
+     - 980685.0144
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 57.79180239202228
+     - 58.24903084974262
    * - setup_slack_ns
-     - -2.784652
+     - -0.267738
    * - hold_slack_ns
-     - -0.08054
+     - 0.023333
    * - clock_latency_ns
-     - 2.6257093441355184
+     - 2.541615298043326
    * - clock_skew_ns
-     - 0.8097340000000002
+     - 1.051488
    * - port_skew_ns
-     - 0.3697496558644815
+     - 0.1837882980433263
    * - clock_slew_ps
-     - 249.664
+     - 161.071
    * - wire_length_um
-     - 3800222.77
+     - 3626022.87
    * - vias
-     - 454265
+     - 451884
    * - router_violations
      - 0
    * - power_mw
-     - 94.77705631984169
+     - 92.7104637478998
    * - ir_drop_pct
-     - 0.4039166666666705
+     - 0.15333333333333865
    * - ir_drop_mv
-     - 4.847000000000046
+     - 1.8400000000000638
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,14 @@ Verdict: OPEN.
      - Status
      - Failed rules
    * - plan_check.txt
-     - missing
+     - pass
      - 0
    * - clock_report.txt
      - pass
      - 0
    * - eco_slots.txt
-     - fail
-     - 1
-   * - utilization.txt
      - pass
      - 0
+   * - utilization.txt
+     - fail
+     - 1

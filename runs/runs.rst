@@ -165,3 +165,23 @@ without fill, over the core.
      - not run
      - 68,592
      - not read
+   * - :doc:`signoff-03`
+     - 089abca
+     - whole sign-off, revision A (release)
+     - -0.27 (extracted)
+     - -0.39 over 4 endpoints
+     - +0.023 (extracted)
+     - none
+     - clean
+     - 68,637
+     - 980,685
+   * - :doc:`eco-02`
+     - 089abca
+     - revision B, routed (release)
+     - -1.24 (extracted)
+     - -1.71 over 6 endpoints
+     - +0.004 (extracted)
+     - not read
+     - clean
+     - 68,859
+     - 983,314
