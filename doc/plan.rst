@@ -512,6 +512,11 @@ levels. The carry-propagate adders of the butterfly (41 bits) and of the
 accumulator's read-modify-write (three of 32 bits) are eq_fast_adder
 instances, a module kept through synthesis so that ABC maps each alone:
 mapped flat, area recovery turned them into carry chains of 30 to 40 levels.
+The scheduler's butterfly grant selects about 150 bits of the butterfly's
+input bus. Its buffer tree took 1.7 ns of the worst routed path (run
+signoff-03), so the four multiplier operands each take a register that
+follows the grant. Each copy releases on its own value, which keeps
+synthesis from merging it back.
 
 Repair order. Placement repairs electrical rules and then setup by sizing,
 pin swaps and cloning. After the tree the SDC is read again and setup, then
@@ -519,10 +524,11 @@ hold with a setup margin of 0.5 ns, are repaired at both corners. Global
 route repairs electrical rules, setup, hold (setup margin 0.2 ns), antennas,
 then electrical rules and setup again on what the diodes changed, and
 detailed routing starts only with hold met and setup within 2% of the period.
-The routed database then goes through up to two rounds of extraction with
+The routed database then goes through up to three rounds of extraction with
 the kit's OpenRCX rules (capacitance 12% up at slow and down at fast, as the
-sign-off builds its corners), repair of slew and capacitance with a 10%
-margin, setup and hold at the slow, typical and fast corners, incremental
+sign-off builds its corners), repair of slew and capacitance with a 25%
+margin (nets repaired on placement estimates came out up to 23% higher once
+extracted), setup and hold at the slow, typical and fast corners, incremental
 route and antenna repair, kept while a round improves.
 
 Equivalence. The references on equivalence checking of RTL against gate

@@ -99,6 +99,29 @@ module eq_sched (
     end
   end
 
+  // Operand select copies
+  // The grant selects about 150 bus bits, and the buffer tree behind it took
+  // 1.7 ns of the butterfly's worst path. The multiplier operands, which go
+  // through the Booth tree, each take a copy of the grant. A copy releases on
+  // its own value, so that synthesis cannot merge it back into the grant.
+  logic [3:0] operand_select;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_operand_select
+    logic copy_released;
+
+    assign copy_released = (fft_butterfly_grant && !fft_butterfly_request)
+                           || (operand_select[copy] && !solver_butterfly_request)
+                           || (!fft_butterfly_grant && !operand_select[copy]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        operand_select[copy] <= 1'b0;
+      end else if (copy_released) begin
+        operand_select[copy] <= solver_butterfly_request;
+      end
+    end
+  end
+
   // Butterfly input bus
   assign butterfly_valid = (fft_butterfly_grant && fft_butterfly_valid)
                            || (solver_butterfly_grant && solver_butterfly_valid);
@@ -106,10 +129,10 @@ module eq_sched (
   assign butterfly_tag = solver_butterfly_grant ? solver_butterfly_tag : fft_butterfly_tag;
   assign butterfly_a_re = solver_butterfly_grant ? solver_butterfly_a_re : fft_butterfly_a_re;
   assign butterfly_a_im = solver_butterfly_grant ? solver_butterfly_a_im : fft_butterfly_a_im;
-  assign butterfly_b_re = solver_butterfly_grant ? solver_butterfly_b_re : fft_butterfly_b_re;
-  assign butterfly_b_im = solver_butterfly_grant ? solver_butterfly_b_im : fft_butterfly_b_im;
-  assign butterfly_w_re = solver_butterfly_grant ? solver_butterfly_w_re : fft_butterfly_w_re;
-  assign butterfly_w_im = solver_butterfly_grant ? solver_butterfly_w_im : fft_butterfly_w_im;
+  assign butterfly_b_re = operand_select[0] ? solver_butterfly_b_re : fft_butterfly_b_re;
+  assign butterfly_b_im = operand_select[1] ? solver_butterfly_b_im : fft_butterfly_b_im;
+  assign butterfly_w_re = operand_select[2] ? solver_butterfly_w_re : fft_butterfly_w_re;
+  assign butterfly_w_im = operand_select[3] ? solver_butterfly_w_im : fft_butterfly_w_im;
 
   // Epoch length clamped to 1..1024
   logic [10:0] epoch_length;
