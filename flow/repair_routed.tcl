@@ -56,15 +56,20 @@ proc figures { name } {
   return [list $setup $hold $slew $capacitance $antennas]
 }
 # A round is better when it moves the worst slack of setup or hold up, or
-# removes electrical misses, and makes nothing else worse by more than 10 ps.
+# lowers the count of slew and capacitance misses, and makes neither slack
+# worse by more than 10 ps nor the count higher. The count is one figure: a
+# round that took setup from -1.32 to -0.05 ns and capacitance misses from
+# 12 to 1 left one slew miss more, and was thrown away when each kind counted
+# alone.
 proc better { new old } {
   lassign $new setup hold slew capacitance
   lassign $old old_setup old_hold old_slew old_capacitance
-  if { $setup < $old_setup - 0.01 || $hold < $old_hold - 0.01 || $slew > $old_slew || $capacitance > $old_capacitance } {
+  set misses [expr { $slew + $capacitance }]
+  set old_misses [expr { $old_slew + $old_capacitance }]
+  if { $setup < $old_setup - 0.01 || $hold < $old_hold - 0.01 || $misses > $old_misses } {
     return 0
   }
-  return [expr { $setup > $old_setup + 0.01 || $hold > $old_hold + 0.01
-                 || $slew < $old_slew || $capacitance < $old_capacitance }]
+  return [expr { $setup > $old_setup + 0.01 || $hold > $old_hold + 0.01 || $misses < $old_misses }]
 }
 proc clean { figures } {
   lassign $figures setup hold slew capacitance antennas
@@ -94,10 +99,10 @@ extract round0 $::env(RESULTS_DIR)/5_2_route.odb
 set best [figures round0]
 set best_db $::env(RESULTS_DIR)/5_2_route.odb
 # Each round reroutes the nets it changed, about 15 minutes on eight threads
-# with the extraction. The first round left a few capacitance misses that
-# the next extraction showed, so two rounds are the default and
+# with the extraction. Two rounds left 4 slew and 6 capacitance misses that
+# the last extraction showed, so three rounds are the default and
 # ROUTED_REPAIR_ROUNDS asks for another number.
-set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 2 }]
+set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3 }]
 for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   set before [net_signatures]
   remove_fillers
@@ -106,8 +111,8 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   # Repair
   # The nets it changes are estimated from placement until the next
   # extraction, which found up to 0.37 pF on nets it had repaired to the
-  # 0.30 pF limit, hence the margins.
-  repair_design -slew_margin 10 -cap_margin 10
+  # 0.30 pF limit, 23% over. The margins of 25% cover that gap.
+  repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
   legalize
