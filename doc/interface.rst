@@ -300,9 +300,9 @@ An accumulator write saturates when the exact sum of the bin's old value and
 the window's product lies outside the range above, in either bank and for any
 of the three sums. The first window of an epoch writes its products, which
 always fit, so it never saturates. OVERFLOW is a sticky flag kept on the core
-side. It rises at the clk_core edge that registers a saturated sum for its
-write, and every STATUS read fetched after that edge returns it high. Reads
-leave it unchanged.
+side. It rises one clk_core cycle after the edge that registers a saturated
+sum for its write, and every STATUS read fetched after that returns it high.
+Reads leave it unchanged.
 
 A write to STATUS with pstrb[1] and pwdata[8] high clears OVERFLOW. Every other
 bit of the write is ignored, and a write without both leaves the flag as it

@@ -19,26 +19,29 @@
    output logic        x0_enable,
    output logic        x0_write,
    output logic [7:0]  x0_address,
-@@ -63,6 +66,9 @@
+@@ -63,6 +66,10 @@
    logic        x_first_add;
    logic [7:0]  x_bin_add;
    logic [63:0] x_old;
 +  logic        x_overflow_re;
 +  logic        x_overflow_im;
 +  logic        x_saturates;
++  logic        x_saturated;
    logic [31:0] x_sum_re;
    logic [31:0] x_sum_im;
  
-@@ -115,6 +121,8 @@
+@@ -115,6 +122,10 @@
    logic        p_first_add;
    logic [7:0]  p_bin_add;
    logic [31:0] p_old;
 +  logic        p_carry;
 +  logic        p_saturates;
++  logic        p_saturated;
++  logic        clear_delayed;
    logic [31:0] p_sum;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -153,10 +161,13 @@
+@@ -153,10 +164,13 @@
      p_old <= bank ? p1_read_data : p0_read_data;
    end
  
@@ -55,7 +58,7 @@
    logic [31:0] x_wrapped_re;
    logic [31:0] x_wrapped_im;
    logic [31:0] p_wrapped;
-@@ -165,9 +176,39 @@
+@@ -165,9 +179,39 @@
    eq_fast_adder #(.WIDTH(32)) u_x_im_adder (.a(x_old[63:32]), .b(x_product_add[63:32]), .sum(x_wrapped_im));
    eq_fast_adder #(.WIDTH(32)) u_p_adder (.a(p_old), .b(p_product_add), .sum(p_wrapped));
  
@@ -98,20 +101,36 @@
  
    always_ff @(posedge clk) begin
      x_write_data <= {x_sum_im, x_sum_re};
-@@ -176,6 +217,20 @@
+@@ -176,6 +220,36 @@
  
    assign idle = !(x_enable || x_data || x_add || p_enable || p_data || p_add);
  
-+  // Sticky overflow flag. A saturating write in the cycle of a clear keeps it set.
++  // Sticky overflow flag
++  // The saturating writes of each bank and the clear are registered first,
++  // beside their sources, so that the flag gathers them from flops. The flag
++  // moves a cycle after them, and a saturating write in the cycle of a clear
++  // keeps it set.
 +  assign x_saturates = x_add && !x_first_add && (x_overflow_re || x_overflow_im);
 +  assign p_saturates = p_add && !p_first_add && p_carry;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      x_saturated <= 1'b0;
++      p_saturated <= 1'b0;
++      clear_delayed <= 1'b0;
++    end else begin
++      x_saturated <= x_saturates;
++      p_saturated <= p_saturates;
++      clear_delayed <= overflow_clear;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
 +      overflow <= 1'b0;
-+    end else if (x_saturates || p_saturates) begin
++    end else if (x_saturated || p_saturated) begin
 +      overflow <= 1'b1;
-+    end else if (overflow_clear) begin
++    end else if (clear_delayed) begin
 +      overflow <= 1'b0;
 +    end
 +  end

@@ -20,6 +20,12 @@ from eco_logic import CONST0, CONST1, MASK
 
 FLOP = "sg13g2_sdfrbpq_1"
 FANOUT_LIMIT = 8
+# Longest reach of a new cell's output without a buffer, in database units.
+# The flag's terms now start at flops, so only slew and capacitance bound
+# it, and a size-1 gate meets those to about 1 mm. Every buffer counts
+# against the ECO's 400 cells.
+LONG_NET = 500000
+LONG_NET_BUFFER = "sg13g2_buf_4"
 # The accumulator's sums, revision A's own adders
 LANES = {
     "re": {"flops": "u_accum.x0_write_data[%d]$_DFF_P_", "bits": range(0, 32), "old": "u_accum.x_old[31]$_DFF_P_",
@@ -32,6 +38,9 @@ LANES = {
 CROSS_ADD = "u_accum.x_add$_DFF_PN0_"
 POWER_ADD = "u_accum.p_add$_DFF_PN0_"
 OVERFLOW = "u_accum.overflow$_DFFE_PN0P_"
+CROSS_SATURATED = "u_accum.x_saturated"
+POWER_SATURATED = "u_accum.p_saturated"
+CLEAR_DELAYED = "u_accum.clear_delayed"
 
 
 class Patch:
@@ -153,8 +162,42 @@ def values_of(db):
         by_value.setdefault(db.value(net), []).append(net)
     for bit in db.inputs:
         net = db.port_nets[bit]
-        by_value.setdefault(db.value(net), []).append(net)
+        if buffered_port_net(db, net) == net:
+            by_value.setdefault(db.value(net), []).append(net)
     return by_value
+
+
+def delayed_register_net(db, net):
+    """An APB register's output after the hold cells that revision A put on
+    it. Every pclk path needs 0.7 ns at the fast corner, and copies that read
+    the flop itself took 86 hold cells in the ECO's repair, most of them on
+    prdata's hold loops. The delayed net has the flop's function, and pclk
+    paths have setup to spare."""
+    delays = [load for load in db.loads.get(net, []) if db.instances[load[0]][0].startswith("sg13g2_dlygate")]
+    if len(delays) != 1:
+        return net
+    instance, _ = delays[0]
+    return buffered_port_net(db, db.pin(instance, "X"))
+
+
+def buffered_port_net(db, net):
+    """The net after an input port's buffer and hold cells, the one that
+    revision A's logic reads. A copy that read the port net itself would
+    skip the hold cells, and the ECO's hold repair then put new ones on the
+    APB paths, 1 ns over their setup budget."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        loads = [load for load in db.loads.get(net, []) if "antenna" not in db.instances[load[0]][0]]
+        if len(loads) != 1:
+            break
+        instance, pin = loads[0]
+        master, _ = db.instances[instance]
+        outputs = list(db.cells[master].outputs.items())
+        if len(outputs) != 1 or outputs[0][1] != pin or db.pin(instance, outputs[0][0]) is None:
+            break
+        net = db.pin(instance, outputs[0][0])
+    return net
 
 
 class Reuse:
@@ -327,24 +370,55 @@ def limit_fanout(patch):
 def limit_fanout_round(patch):
     added = 0
     for net in list(patch.loads):
-        if patch.fanout(net) <= FANOUT_LIMIT:
+        fanout = patch.fanout(net)
+        if fanout <= FANOUT_LIMIT:
             continue
         old_loads = [] if net in patch.new_nets else patch.db.loads.get(net, [])
-        new_loads = [(inst, pin) for inst, pin in patch.loads[net] if (inst, pin) not in old_loads]
-        kept = len([1 for inst, _ in old_loads if not patch.is_antenna(inst)])
-        if kept + (len(new_loads) + FANOUT_LIMIT - 1) // FANOUT_LIMIT >= patch.fanout(net):
+        loads = [load for load in patch.loads[net] if not patch.is_antenna(load[0])]
+        handed = [load for load in loads if load not in old_loads]
+        kept = [load for load in loads if load in old_loads]
+        located = lambda load: patch.hints.get(load[0]) or patch.place(load[0])
+        # A net that was at the limit keeps too many old loads: the old loads
+        # nearest the new ones join them behind the buffers.
+        groups = lambda count: (count + FANOUT_LIMIT - 1) // FANOUT_LIMIT
+        while kept and handed and len(kept) + groups(len(handed)) > FANOUT_LIMIT:
+            points = [located(load) for load in handed if located(load)] or [(0, 0)]
+            middle = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+            nearest = min(kept, key=lambda load: distance(located(load), middle))
+            kept.remove(nearest)
+            handed.append(nearest)
+        if len(kept) + groups(len(handed)) >= fanout:
             continue
         # neighbours share a buffer
-        located = lambda load: patch.hints.get(load[0]) or patch.place(load[0]) or (0, 0)
-        new_loads.sort(key=lambda load: (located(load)[0] // 100000, located(load)[1]))
-        for start in range(0, len(new_loads), FANOUT_LIMIT):
-            group = new_loads[start:start + FANOUT_LIMIT]
-            places = [patch.hints.get(inst) or patch.place(inst) for inst, _ in group]
-            places = [p for p in places if p]
+        handed.sort(key=lambda load: ((located(load) or (0, 0))[0] // 100000, (located(load) or (0, 0))[1]))
+        for start in range(0, len(handed), FANOUT_LIMIT):
+            group = handed[start:start + FANOUT_LIMIT]
+            places = [located(load) for load in group if located(load)]
             hint = (sum(p[0] for p in places) // len(places), sum(p[1] for p in places) // len(places)) if places else None
             buffered = patch.gate("sg13g2_buf_1", {"A": net}, "fanout_buffer", hint)
             for inst, pin in group:
                 patch.move(inst, pin, buffered)
+            added += 1
+    return added
+
+
+def buffer_long_nets(patch, places):
+    """A new cell whose load lies more than LONG_NET away hands all its
+    loads to a buffer beside it. The patch's gates are of size 1, and the
+    ECO's repair cannot buffer a net whose loads are held cells."""
+    added = 0
+    for name, (master, pins) in list(patch.new_cells.items()):
+        for pin, net in list(pins.items()):
+            if pin not in patch.cells[master].outputs or master == LONG_NET_BUFFER:
+                continue
+            loads = [load for load in patch.loads.get(net, []) if not patch.is_antenna(load[0])]
+            points = [places.get(inst) if inst in patch.new_cells else patch.place(inst) for inst, _ in loads]
+            if max((distance(places[name], point) for point in points if point), default=0) <= LONG_NET:
+                continue
+            buffered = patch.gate(LONG_NET_BUFFER, {"A": net}, "long_net_buffer")
+            places[patch.driver_of(buffered)] = places[name]
+            for inst, load_pin in loads:
+                patch.move(inst, load_pin, buffered)
             added += 1
     return added
 
@@ -550,9 +624,10 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
         leaves["reg:" + key] = q_net
 
     for key in db.register_of:
-        leaves["reg:" + key] = flop_pin(db, key, "Q")
+        net = flop_pin(db, key, "Q")
+        leaves["reg:" + key] = delayed_register_net(db, net) if key.startswith("u_apb_regs.") else net
     for bit in db.inputs:
-        leaves["port:" + bit] = db.port_nets[bit]
+        leaves["port:" + bit] = buffered_port_net(db, db.port_nets[bit])
     for net, (instance, pin) in db.driver.items():
         if cells[db.instances[instance][0]].kind in ("macro", "clock_gate"):
             leaves[db.leaf_name(net)] = net
@@ -563,7 +638,8 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
 
     # Registers mended from the new netlist
     for key in registers:
-        if key.startswith("u_accum.") and (key == OVERFLOW or "write_data" in key):
+        if key.startswith("u_accum.") and (key == OVERFLOW or "write_data" in key
+                                           or key.startswith((CROSS_SATURATED + "$", POWER_SATURATED + "$"))):
             continue
         instance = eco.register_of[key]
         target = db.register_of.get(key, key)
@@ -577,35 +653,44 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
             net = eco.pin(instance, pin) or ("1'b1" if pin == "RESET_B" else "1'b0")
             patch.move(target, pin, reuse.copy(net, near, leaves))
 
-    # Overflow flag: the hold term copied from the new netlist joins the
-    # hand-built set terms of the three lanes in one nand. The flag sits
-    # beside the accumulator, and its long wire is its output to the
-    # readback, which has a cycle to spare.
-    # Where synthesis merged the hold term into a gate with a lane's data,
-    # the term is built here from the flag and the clear.
+    # Overflow flag
+    # Each bank's saturating write is registered beside its sums, and the
+    # flag sets from those flops a cycle later, so that the long wires between
+    # the banks start at flops. The clear is registered too (its D comes from
+    # the new netlist above), and the flag keeps its value unless that delayed
+    # clear is high: next = x_saturated | p_saturated | (flag & !clear_delayed).
+    key_of = lambda prefix: next(key for key in new if key.startswith(prefix + "$"))
+    cross_key, power_key, clear_key = key_of(CROSS_SATURATED), key_of(POWER_SATURATED), key_of(CLEAR_DELAYED)
+    cross_near = terms["hint"]
+    power_near = patch.place(db.register_of[LANES["power"]["flops"] % 31])
+    cross_set = patch.gate("sg13g2_nand2_1", {"A": terms["re"], "B": terms["im"]}, "cross_saturated", cross_near)
+    power_set = patch.gate("sg13g2_inv_1", {"A": terms["power"]}, "power_saturated", power_near)
+    for key, net, near in ((cross_key, cross_set, cross_near), (power_key, power_set, power_near)):
+        instance = eco.register_of[key]
+        patch.move(instance, "D", net)
+        patch.hints[instance] = near
+        patch.fixed.add(instance)
+
     instance = eco.register_of[OVERFLOW]
-    near = terms["hint"]
+    near = cross_near
     patch.hints[instance] = near
     patch.fixed.add(instance)
-    keep, top = keep_of_flag(eco, instance)
-    if keep is not None and top.startswith("sg13g2_nand"):
-        keep_n = reuse.copy(keep, near, leaves)
-    else:
-        clear, inverted = clear_of_flag(eco, instance)
-        clear_n = reuse.copy(clear, near, leaves)
-        if not inverted:
-            clear_n = patch.gate("sg13g2_inv_1", {"A": clear_n}, "flag_clear_n", near)
-        keep_n = patch.gate("sg13g2_nand2_1", {"A": leaves["reg:" + OVERFLOW], "B": clear_n}, "flag_keep_n", near)
-    flag_next = patch.gate("sg13g2_nand4_1", {"A": terms["re"], "B": terms["im"], "C": terms["power"], "D": keep_n},
-                           "flag_next", near)
-    patch.move(instance, "D", flag_next)
+    keep_n = patch.gate("sg13g2_nand2b_1", {"A_N": leaves["reg:" + clear_key], "B": leaves["reg:" + OVERFLOW]},
+                        "flag_keep_n", near)
+    none_set = patch.gate("sg13g2_nor2_1", {"A": leaves["reg:" + cross_key], "B": leaves["reg:" + power_key]},
+                          "flag_none_set", near)
+    patch.move(instance, "D", patch.gate("sg13g2_nand2_1", {"A": none_set, "B": keep_n}, "flag_next", near))
 
     # New flops: reset, clock leaf and scan chain
+    # Each flop stays where its leaf and scan neighbour were chosen: placed
+    # again with its scan net, one had moved 900 um from its neighbour.
     places = place_new_cells(patch)
     taken = set()
     for key in new:
         instance = eco.register_of[key]
         near = places[instance]
+        patch.hints[instance] = near
+        patch.fixed.add(instance)
         reset = eco.pin(instance, "RESET_B")
         patch.move(instance, "RESET_B", reuse.copy(reset, near, leaves))
         port, _ = clock_root(eco, eco.pin(instance, "CLK"))
@@ -661,6 +746,7 @@ def main():
 
     removed = sweep(patch)
     places = place_new_cells(patch)
+    report.append("Buffers on new nets longer than %d um: %d" % (LONG_NET // 1000, buffer_long_nets(patch, places)))
     write_patch(patch, places, patch_path)
     report.append("Cells added: %d, cells removed: %d, pins moved: %d" % (
         len(patch.new_cells), len(removed), len(patch.moves)))
@@ -704,56 +790,6 @@ def near_support(eco, instance, db, patch):
     if not points:
         return None
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-
-
-def keep_of_flag(eco, instance):
-    """The flag's hold term in the ECO netlist: the input of its first gate
-    that sees the flag itself and none of the accumulator's data."""
-    net = eco.pin(instance, "D")
-    while True:
-        driver, _ = eco.driver[net]
-        master, pins = eco.instances[driver]
-        inputs = [pins[p][0] for p in eco.cells[master].inputs if p in pins]
-        if len(inputs) == 1:
-            net = inputs[0]
-            continue
-        break
-    flag = "reg:" + OVERFLOW
-    for net in inputs:
-        leaves = support(eco, net)
-        if flag in leaves and not any("_old" in leaf or "_product" in leaf for leaf in leaves):
-            return net, master
-    return None, master
-
-
-def clear_of_flag(eco, instance):
-    """The flag's clear in the ECO netlist and whether the net found is its
-    complement: the net in the flag's fan-in with the widest support that
-    holds read_clear and nothing but APB registers. A clear is rare under
-    the random words, so a net set in most of them is the complement."""
-    best = None
-    seen = set()
-    pending = [eco.pin(instance, "D")]
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if eco.leaf_name(net) is not None:
-            continue
-        leaves = support(eco, net)
-        if leaves and all(leaf.startswith("reg:u_apb_regs.") for leaf in leaves) \
-                and any("read_clear" in leaf for leaf in leaves):
-            if best is None or len(leaves) > len(best[1]):
-                best = (net, leaves)
-            continue
-        driver, _ = eco.driver[net]
-        master, pins = eco.instances[driver]
-        pending.extend(pins[p][0] for p in eco.cells[master].inputs if p in pins)
-    if best is None:
-        raise RuntimeError("the overflow flag's clear was not found")
-    ones = bin(eco.value(best[0]) & eco_logic.MASK).count("1")
-    return best[0], ones > eco_logic.WIDTH // 2
 
 
 def write_patch(patch, places, path):

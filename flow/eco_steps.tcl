@@ -157,8 +157,11 @@ proc compare_places { before } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set seen $name 1
+    # The last fill is placed anew and is no cell of the patch.
     if { ![dict exists $before $name] } {
-      lappend added $name
+      if { ![[$inst getMaster] isFiller] } {
+        lappend added $name
+      }
       continue
     }
     lassign [dict get $before $name] x y master
