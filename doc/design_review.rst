@@ -323,3 +323,35 @@ These came from the runs that followed the first pass.
      - signoff clocks
      - 6 clock pins over 150 ps on placement parasitics, from 265
        (runs/grt-02); see the sign-off record for extracted figures
+   * - FP12
+     - The butterfly grant selects about 150 bits of the butterfly's input
+       bus, and its buffer tree took 1.7 ns of signoff-03's worst path
+       (-0.27 ns), ahead of two size-1 cells on long wires.
+     - serious
+     - The four multiplier operands each select from a register of their
+       own that follows the grant (RTL change, commit 651ea5b).
+     - bench, slack check
+     - bench passes; global route +0.050 ns, routed repair +0.028 ns
+       (runs/grt-03)
+   * - FP13
+     - The routed repair judged a round on slew and capacitance counts
+       apart, and threw away a round that took setup from -1.32 to -0.05 ns
+       for one slew pin more.
+     - serious
+     - One count of both, with margins of 25% and up to three rounds
+       (commit 55da4b4).
+     - routed repair report
+     - round 2 kept, clean (runs/grt-03)
+   * - FP14
+     - The ECO's copies read the port and register nets ahead of revision
+       A's input buffers and hold cells, so every APB path they rebuilt
+       missed pclk's 0.6 ns hold uncertainty, and the ECO's hold repair put
+       86 cells on them, past the 400-cell bound with the patch's own.
+       The overflow flag gathered three lanes' terms across the die in one
+       cycle (-1.24 ns).
+     - serious
+     - Copies read the nets after those cells; the flag sets from
+       registered terms a cycle later, with the clear delayed to match
+       (commit 5ca95d5).
+     - ECO report, signoff frozen and slack
+     - see runs/eco-03
