@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 089abca.
+Written by flow/figures.py from the sign-off report and the own checks of commit ea8864d.
 Verdict: OPEN.
 
 .. list-table::
@@ -77,17 +77,17 @@ Verdict: OPEN.
      - pass
      - 0
    * - parasitics
+     - open
+     - 3
+   * - slack
      - pass
      - 0
-   * - slack
-     - open
-     - 1
    * - clocks
-     - open
-     - 2
+     - pass
+     - 0
    * - electrical
-     - open
-     - 14
+     - pass
+     - 0
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 68859
+     - 67470
    * - cell_area_um2
-     - 983314.08
+     - 969780.4704
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.32616719102063
+     - 57.929093367975334
    * - setup_slack_ns
-     - -1.244695
+     - 0.029012
    * - hold_slack_ns
-     - 0.004368
+     - 0.032796
    * - clock_latency_ns
-     - 2.5402606026894867
+     - 2.450629570381999
    * - clock_skew_ns
-     - 1.0705879999999999
+     - 0.4419240000000002
    * - port_skew_ns
-     - 0.18897460268948674
+     - 0.1516645703819992
    * - clock_slew_ps
-     - 261.905
+     - 140.905
    * - wire_length_um
-     - 3675568.02
+     - 3548166.945
    * - vias
-     - 454761
+     - 450993
    * - router_violations
      - 0
    * - power_mw
-     - 92.86214891231037
+     - 91.3429522110045
    * - ir_drop_pct
-     - 0.15441666666665688
+     - 0.14391666666666952
    * - ir_drop_mv
-     - 1.8529999999998825
+     - 1.727000000000034
 
 .. list-table::
    :header-rows: 1
@@ -171,5 +171,5 @@ Verdict: OPEN.
      - pass
      - 0
    * - utilization.txt
-     - fail
-     - 1
+     - pass
+     - 0

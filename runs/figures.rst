@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 089abca.
+Written by flow/figures.py from the sign-off report and the own checks of commit ea8864d.
 Verdict: OPEN.
 
 .. list-table::
@@ -77,17 +77,17 @@ Verdict: OPEN.
      - pass
      - 0
    * - parasitics
+     - open
+     - 3
+   * - slack
      - pass
      - 0
-   * - slack
-     - open
-     - 1
    * - clocks
-     - open
-     - 2
+     - pass
+     - 0
    * - electrical
-     - open
-     - 6
+     - pass
+     - 0
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 68637
+     - 67204
    * - cell_area_um2
-     - 980685.0144
+     - 966193.4016
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.24903084974262
+     - 57.82384937438898
    * - setup_slack_ns
-     - -0.267738
+     - 0.028115
    * - hold_slack_ns
-     - 0.023333
+     - 0.027795
    * - clock_latency_ns
-     - 2.541615298043326
+     - 2.4522825528980445
    * - clock_skew_ns
-     - 1.051488
+     - 0.442056
    * - port_skew_ns
-     - 0.1837882980433263
+     - 0.15117255289804454
    * - clock_slew_ps
-     - 161.071
+     - 140.891
    * - wire_length_um
-     - 3626022.87
+     - 3502150.7
    * - vias
-     - 451884
+     - 447830
    * - router_violations
      - 0
    * - power_mw
-     - 92.7104637478998
+     - 91.2322285936028
    * - ir_drop_pct
-     - 0.15333333333333865
+     - 0.14391666666666952
    * - ir_drop_mv
-     - 1.8400000000000638
+     - 1.727000000000034
 
 .. list-table::
    :header-rows: 1
@@ -171,5 +171,5 @@ Verdict: OPEN.
      - pass
      - 0
    * - utilization.txt
-     - fail
-     - 1
+     - pass
+     - 0
