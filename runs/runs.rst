@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each layout run that decided something; the mutant runs are in
-:doc:`mutants-01` and :doc:`mutants-02`, the own checks' faults in
+:doc:`mutants-01`, :doc:`mutants-02` and :doc:`mutants-03`, the own checks' faults in
 :doc:`checks-02`, the clock tree in :doc:`cts-02`, the antenna repair in
 :doc:`grt-01` and the ECO in :doc:`eco-01`. Slack is at the slow corner
 (setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
@@ -185,3 +185,33 @@ without fill, over the core.
      - clean
      - 68,859
      - 983,314
+   * - :doc:`grt-03`
+     - 651ea5b, 55da4b4 (scratch copy)
+     - global route, then the routed repair
+     - +0.050 (global route), +0.028 (routed repair)
+     - 0.00
+     - +0.049 (global route), +0.023 (routed repair)
+     - none
+     - not read
+     - not read
+     - not read
+   * - :doc:`signoff-04`
+     - 3bbeb90
+     - whole sign-off, revision A (release)
+     - +0.028 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - none
+     - clean
+     - 67,204
+     - 966,193
+   * - :doc:`eco-03`
+     - 3bbeb90
+     - revision B, routed (release)
+     - +0.029 (extracted)
+     - 0.00
+     - +0.033 (extracted)
+     - not read
+     - see signoff-04
+     - 67,470
+     - 969,780
