@@ -12,38 +12,37 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/routed.png)
 
-The picture is revision A's routed design of release 1.0 (run signoff-03),
+The picture is revision A's routed design of the release (run signoff-04),
 drawn by `make picture-routed` with Metal2 to Metal5 and the TopMetal1
 straps. The placed picture is [doc/placed.png](doc/placed.png) from the
 first pass.
 
 ## Status
 
-Rumilly-EQ is **not signed off**. Release 1.0 (tag v1.0) holds revision A,
-the routed design, and revision B, revision A after the overflow ECO. Both
-were built to GDS from a clean checkout and judged by the sign-off command
-in run signoff-03 (runs/signoff-03.rst). Revision A ends in SIGNOFF
-OPEN, so every miss stands in signoff/pending: DRC, LVS, placement, routing, antennas, IR drop, hold,
-equivalence, the bench and the gate-level simulation pass, and setup at the
-slow corner misses by 0.27 ns on 4 of 12,351 endpoints, with a few slew,
-capacitance and clock-slew pins over. Revision B ends in SIGNOFF
-OPEN as well: the ECO added 298 cells and moved none (goal at most 400),
-its netlist is proved equivalent to the patched RTL, the outline, pins and
-ports are unchanged, and DRC, LVS, hold and the crossings pass, while setup
-misses by 1.24 ns at the new overflow flag. Neither level is signed off.
+Rumilly-EQ is **not signed off**. Both revisions were built to GDS from one
+clean checkout by one `make signoff` and judged by the sign-off command in
+run signoff-04 (runs/signoff-04.rst). Both levels end in SIGNOFF OPEN on two
+items, which stand in signoff/pending. The mutant check catches 24 of 30
+mutants against the 85% it needs: five survivors are derived unreachable
+(runs/mutants-02), and one stays within the specified precision at the
+ports, where only a white-box check that the bench rules refuse could see
+it (runs/mutants-03). The parasitics check finds one tie net whose route
+reaches three antenna diodes without the extraction seeing it. Every timing,
+electrical, clock, layout and power check passes on both revisions, setup
+and hold at every corner and mode among them.
 
-The figures below come from run signoff-03. Its layouts were built in one
-clean checkout in flow variant `base` with eight threads, by `make grt` and
-`make gds` and then `make signoff` at commit 089abca, whose stages of
-revision A were found up to date by their input checksums; later commits
-change only records and documents. Global route missed the detailed-route
-gate, and the route was started with `ROUTE_DESPITE_GATE` (runs/grt-02).
+The figures below come from run signoff-04. Its layouts were built in one
+clean checkout in flow variant `base` with eight threads by one
+`make signoff`, started at commit 3bbeb90; the checkout took commit 028d40e,
+which changes only records and the pending rows, before the sign-off
+command started.
 
-Five RTL changes followed RTL freeze (commit 19f991b), each with a
-global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9 and
-FP10): the FIR's taps chosen a cycle ahead, the FIR's product stage in
-groups of one multiplier, and the carry-propagate adders of the butterfly,
-the accumulator and the solver mapped apart. FIR latency stays 6 cycles.
+Six RTL changes followed RTL freeze (commit 19f991b), each with a
+global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
+FP10 and FP12): the FIR's taps chosen a cycle ahead, the FIR's product stage
+in groups of one multiplier, the carry-propagate adders of the butterfly,
+the accumulator and the solver mapped apart, and four copies of the
+butterfly grant for the multiplier operands. FIR latency stays 6 cycles.
 The outline has been fixed since freeze and the floorplan asserts it.
 
 | Outline | Width (um) | Height (um) | Area (mm2) |
@@ -51,106 +50,91 @@ The outline has been fixed since freeze and the floorplan asserts it.
 | die | 2,295.36 | 1,546.02 | 3.549 |
 | core | 2,259.84 | 1,508.22 | 3.408 |
 
-The core holds 1.005 mm2 of SRAM. Cells and macros fill 58.2% of it in the routed design, which has 68,637 cells with 980,685 um2 of standard cells without fill.
+The core holds 1.005 mm2 of SRAM. Cells and macros fill 57.8% of it in the
+routed design, which has 67,204 cells with 966,193 um2 of standard cells
+without fill.
 
 Revision A:
 
-| Target | Limit | signoff-03 (release) | signoff-02 | Where from |
+| Target | Limit | signoff-04 (release) | signoff-03 | Where from |
 |---|---|---|---|---|
-| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | -0.27 ns, 4 of 12,351 endpoints | -2.78 ns, 86 endpoints | signoff slack |
-| setup, typical and fast corners | as above | +2.61 ns, +3.50 ns | +1.30 ns, +3.27 ns | signoff slack |
-| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.023 ns at the fast corner | -0.08 ns on 9 scan paths | signoff slack |
+| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.028 ns | -0.27 ns, 4 endpoints | signoff slack |
+| setup, typical and fast corners | as above | +2.83 ns, +3.50 ns | +2.61 ns, +3.50 ns | signoff slack |
+| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.028 ns at the fast corner | met, +0.023 ns | signoff slack |
 | recovery and removal | as setup and hold | met | met | signoff slack |
 | shift mode setup | 40 ns | met, +20.5 ns at the slow corner | met | signoff slack |
-| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.04 ns on extracted parasitics (0.46 ns at the fast corner) | 1.129 ns | clock report |
-| clock-pin slew at typical | 150 ps | 161 ps on 1 of 5,847 pins | 250 ps on 43 pins | signoff clocks |
-| leaves beside the ECO areas | at most 6 sinks | met, 346 and 211 free slots | 8 leaves at 8 sinks | ECO slot report |
-| slew and capacitance, slow corner | Liberty and SDC limits | 4 SRAM input pins over in slew (0.71 ns against 0.595), 6 pins in capacitance (352 fF) | 57 and 3 pins | signoff electrical |
+| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.056 ns on extracted parasitics (0.476 ns at the fast corner) | 1.04 ns | clock report |
+| clock-pin slew at typical | 150 ps | met, 141 ps | 161 ps on 1 pin | signoff clocks |
+| leaves beside the ECO areas | at most 6 sinks | met, 344 and 179 free slots | met | ECO slot report |
+| slew, capacitance, fanout | Liberty and SDC limits | met | 4 and 6 pins over | signoff electrical |
 | buffer at every port | every switching port | met | met | signoff electrical |
-| global-route overflow | none | none | none | runs/grt-02 |
+| parasitics of every loaded net | complete | one tie net with 3 of 17 pins at 0 fF | complete | signoff parasitics |
+| global-route overflow | none | none | none | runs/grt-03 |
 | DRC, LVS, routing | clean | clean | clean | signoff drc, lvs, routing |
 | antenna | clean | clean | clean | signoff antenna |
-| static IR drop | at most 3% per rail | 0.15% | 0.40% | signoff ir |
-| power on the workload | at 137.5 MHz | 92.7 mW (clock 25.9, SRAMs 8.7) | 94.8 mW | signoff power |
+| static IR drop | at most 3% per rail | 0.14% | 0.15% | signoff ir |
+| power on the workload | at 137.5 MHz | 91.2 mW (clock 25.3, SRAMs 8.7) | 92.7 mW | signoff power |
 | throughput | at least 68.75 Msym/s | 68.775 Msym/s | 68.775 Msym/s | bench run test=workload |
 | FIR latency | at most 10 cycles | 6 cycles | 6 cycles | bench run test=workload |
 | coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | same | signoff coverage |
-| mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | 25 of 30 | signoff mutants |
+| mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | 24 of 30 | signoff mutants |
 | gate-level simulation, equivalence, crossings | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings |
 | die area | at most 3,548,673 um2 (locked goal) | 3,548,672 um2 | 3,548,672 um2 | signoff goals |
-| size | about 32,000 cells | 68,637 placed (53,332 logic cells) | 68,362 | signoff size and placement |
+| size | about 32,000 cells | 67,204 placed (53,319 logic cells) | 68,637 | signoff size and placement |
 
 Revision B:
 
-| Target | Limit | signoff-03 (release) | signoff-02 | Where from |
+| Target | Limit | signoff-04 (release) | signoff-03 | Where from |
 |---|---|---|---|---|
-| clk_core setup, slow corner | as revision A | -1.24 ns at the new overflow flag, 6 endpoints | -3.35 ns, 184 endpoints | signoff slack |
-| hold | as revision A | met | -0.49 ns | signoff slack |
-| STATUS clear crossing | bounded in the SDC | held_clear to read_clear bounded; crossings pass | timed as synchronous | signoff crossings, sdc |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | revision A's pins, and read_clear's input (3.4 ns), the flag's output (378 fF), one buffer at fanout 9 | two ECO cells at 58 and 17 loads | signoff electrical |
-| clock-pin slew at typical | 150 ps | 262 ps on 2 of 5,850 pins (read_clear's) | 250 ps on 43 pins | signoff clocks |
+| clk_core setup, slow corner | as revision A | met, +0.029 ns | -1.24 ns at the overflow flag | signoff slack |
+| hold | as revision A | met, +0.033 ns | met | signoff slack |
+| STATUS clear crossing | bounded in the SDC | crossings pass | crossings pass | signoff crossings, sdc |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | met | read_clear's input, the flag's output, one fanout 9 | signoff electrical |
+| clock-pin slew at typical | 150 ps | met, 141 ps | 262 ps on 2 pins | signoff clocks |
+| parasitics of every loaded net | complete | revision A's tie net | complete | signoff parasitics |
 | equivalence with the patched RTL's synthesis, and with the patched RTL | proved | pass | pass | signoff equiv, rtl |
 | frozen ports, pins, pin order, outline | unchanged from revision A | pass | pass | signoff frozen |
-| cells added or moved by the ECO | at most 400 | 298 added, 0 moved, 86 removed | 285 added, 0 moved | signoff frozen and goals |
-| placement, routing, LVS, IR drop | legal, clean, at most 3% | pass, IR 0.15% | pass, 0.40% | signoff |
+| cells added or moved by the ECO | at most 400 | 382 | 298 | signoff frozen and goals |
+| placement, routing, LVS, IR drop | legal, clean, at most 3% | pass, IR 0.14% | pass, 0.15% | signoff |
 | DRC | clean | clean | clean | signoff drc |
-| mutants | as revision A | 24 of 30 | 25 of 30 | signoff mutants |
+| mutants | as revision A | 24 of 30 | 24 of 30 | signoff mutants |
 
 Closed in this pass:
-- Setup at the slow corner from -2.78 to -0.27 ns: the FIR's product stage
-  in groups of one multiplier, and the accumulator's and solver's adders
-  mapped apart as the butterfly's were (runs/grt-02).
-- Hold at every corner and mode, on the routed repair's two rounds.
-- Clock slew at typical from 43 pins to one: the tree builder's obstruction
-  handling had put leaf drivers up to 350 um from their sinks (FP11).
-- The ECO slot report passes: leaves beside the ECO areas are measured from
-  cell outlines in the tree script too.
-- The routed repair stage ran on this design for the first time: setup from
-  -0.60 to -0.27 ns, hold from -0.034 to +0.029 ns, slew pins from 17 to 4,
-  capacitance pins from 12 to 6.
-- Revision B: the STATUS clear crossing is bounded in its own SDC
-  (constraints/rumilly_eq_eco.sdc); the ECO limits the fanout of its new
-  nets, puts delay cells on the flop inputs it drives, and its patch no
-  longer depends on how synthesis groups the flag's hold term.
-- Hand-off views of both revisions from the release checkout, with each
-  corner's timing view written in a session of its own.
-- CI from a fresh clone with an empty HOME passed in 17 minutes 48 seconds
-  (commit 8b408aa).
+- Setup at the slow corner, both revisions: revision A from -0.27 to
+  +0.028 ns, with four copies of the butterfly grant for the multiplier
+  operands (runs/grt-03); global route now meets its gate (+0.050 ns,
+  hold +0.049 ns) and the release was routed without an override.
+- The routed repair kept a round that it had thrown away for one slew pin
+  more, with margins of 25% and up to three rounds: slew and capacitance
+  misses from 4 and 6 pins to none (runs/grt-03).
+- Clock-pin slew at typical, both revisions (141 ps at worst).
+- Revision B: the overflow flag sets from registered saturating writes a
+  cycle later (-1.24 ns to met), the ECO's copies read ports and APB
+  registers after revision A's buffers and hold cells, and its fanout,
+  slew, capacitance and clock-slew misses are gone; 382 cells added against
+  400 (runs/eco-03).
+- The release is one uninterrupted `make signoff` from a clean checkout.
+- Own checks pass on both final layouts: the clock report, the ECO slot
+  report, the utilization report (the u_cap_ram0 strip at 65.2%, from
+  70.4%), the four-state reset simulation and the scan-shift simulation.
 
 Open:
-- Setup at the slow corner, -0.27 ns on 4 endpoints of revision A: the
-  butterfly's operand select through size-1 gates that the routed repair no
-  longer resizes. Three attempts at the causes are recorded (runs/grt-02)
-  and a repair round with every move read -0.31 ns (runs/signoff-03). Global
-  route missed its gate (-0.41 ns, hold -0.08 ns) and was routed past it.
-- Revision B: setup -1.24 ns at the new overflow flag, from the accumulator's
-  products through the saturation terms; slew at read_clear's input
-  (3.4 ns), capacitance at the flag's output (378 fF), fanout 9 on one
-  repair buffer that the ECO gave a load, and clock slew at typical on
-  read_clear's clock pin (262 ps). The ECO's own repair cannot touch the
-  held cells (RSZ-3006, RSZ-3009, RSZ-0074); runs/eco-02.
-- Slew at 4 SRAM inputs (0.71 ns against 0.595 ns) and capacitance at the
-  tap loop's load flops (352 fF against 300 fF), both revisions.
-- Clock-pin slew at typical on one pin of revision A (161 ps).
-- Mutants: 24 of 30 (85% needed). A new survivor in the solver's product
-  adder needs an exact check of the solver; the five older survivors are
-  derived unreachable in runs/mutants-02.
-- Size: 68,637 cells against the requirement's "about 32,000"; the locked
-  limit allows 64,000 logic cells and passes (53,332 logic cells).
-- Own checks: the utilization report fails on the pin-edge strip of
-  u_cap_ram0 at 70.4% (revision A) and 70.9% (revision B) against 70%. The
-  clock report, the ECO slot report, the four-state reset simulation and the
-  scan-shift simulation pass on both final layouts.
-- The release was built in one checkout in three make runs (runs/signoff-03
-  says which), not in one uninterrupted `make signoff` from empty, and the
-  own checks of revision B were run again by `make own-checks-eco` after a
-  Makefile fault (runs/signoff-03).
+- Mutants: 24 of 30 (85% needed) on both levels. Five survivors are derived
+  unreachable in runs/mutants-02. The stuck bit in the solver's product
+  adder changes each part of G* by about 2^-17 of its value, within the
+  2^-14 that the specification allows, and a checker inside the bench is
+  refused by the sign-off command's bench rules (runs/mutants-03).
+- Parasitics: the tie net scan_out_tie_share_189 reaches three antenna
+  diodes beside u_fft_rx_ram0 by Via1 cuts that land on their pin shapes,
+  and the extraction attaches no wire to those pins (0 fF); LVS passes. The flow puts diodes on tie-driven SRAM inputs, which need none;
+  that was not changed in this pass.
+- Size: 67,204 cells against the requirement's "about 32,000"; the locked
+  limit allows 64,000 logic cells and passes (53,319 logic cells).
 
-Hand-off: `make handoff-A` and `make handoff-B` in the release checkout
-built the 14 views of each revision (GDS, netlist, LEF, SPEF at three
-corners, SDC for both modes, Liberty for each mode and corner, each corner
-in a session of its own), and both passed their own check. The views are
-not committed.
+Hand-off: `make handoff` in the release checkout built the views of both
+revisions (GDS, netlist, LEF, SPEF at three corners, SDC for both modes,
+Liberty for each mode and corner, each corner in a session of its own); see
+runs/signoff-04. The views are not committed.
 
 ## Building
 
@@ -170,7 +154,7 @@ KLayout's module.
 | `make cts` | clock trees, gate drivers, SRAM taps, setup and hold repair |
 | `make grt` | antenna cells at the SRAM inputs, global route, repair in order, the detailed-route verdict |
 | `make route` | fill and detailed route with antenna repair |
-| `make repair` | up to two rounds of extraction, repair at three corners and incremental route on the routed database, kept while a round improves |
+| `make repair` | up to three rounds of extraction, repair at three corners and incremental route on the routed database, kept while a round improves |
 | `make final` | final database, DEF, netlist and SDC, with the supply check |
 | `make gds` | the GDS, streamed by ORFS through KLayout |
 | `make check` | cell counts, density by region and the plan check |
@@ -193,5 +177,4 @@ again only when the content of its inputs changes.
 Detailed routing starts only when global route meets its gate (no overflow,
 hold met, setup within 2% of the period). To route a design that misses it,
 give the reason in `ROUTE_DESPITE_GATE`; the route log and
-`5_2_route_gate.txt` keep it. The release of record was routed that way
-(runs/grt-02).
+`5_2_route_gate.txt` keep it. The release was routed without it.
