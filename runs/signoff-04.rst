@@ -152,7 +152,8 @@ What failed or went unchecked
 
 Neither level is signed off: the mutant figure stays below 85%, and the tie
 net's parasitics stay partial. The hand-off views were built afterwards in
-the same checkout by ``make handoff`` (see the README for their check). We
+the same checkout by ``make handoff``, 14 files for each revision, and both
+passed their own check (``PASS hand-off views ... 14 files``). We
 did not rerun the routed design with the diode step changed, and we did not
 look for why the router joins those three diode pins without a wire that
 the extraction attaches to them.

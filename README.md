@@ -131,10 +131,14 @@ Open:
 - Size: 67,204 cells against the requirement's "about 32,000"; the locked
   limit allows 64,000 logic cells and passes (53,319 logic cells).
 
-Hand-off: `make handoff` in the release checkout built the views of both
-revisions (GDS, netlist, LEF, SPEF at three corners, SDC for both modes,
-Liberty for each mode and corner, each corner in a session of its own); see
-runs/signoff-04. The views are not committed.
+Hand-off: `make handoff` in the release checkout, after the release run,
+built the 14 views of each revision (GDS, netlist, LEF, SPEF at three
+corners, SDC for both modes, Liberty for each mode and corner, each corner
+in a session of its own), and both passed their own check. `make pin-table`
+there gave doc/pins.rst unchanged. The views are not committed.
+
+Tag v1.0 marks release 1.0 as judged in run signoff-03; tag v1.1 marks this
+release.
 
 ## Building
 
