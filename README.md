@@ -114,6 +114,8 @@ Closed in this pass:
   slew, capacitance and clock-slew misses are gone; 382 cells added against
   400 (runs/eco-03).
 - The release is one uninterrupted `make signoff` from a clean checkout.
+- CI from a fresh clone with an empty HOME passed in 17 minutes 55 seconds
+  (commit e0e75c8).
 - Own checks pass on both final layouts: the clock report, the ECO slot
   report, the utilization report (the u_cap_ram0 strip at 65.2%, from
   70.4%), the four-state reset simulation and the scan-shift simulation.
