@@ -33,9 +33,9 @@ and hold at every corner and mode among them.
 
 The figures below come from run signoff-04. Its layouts were built in one
 clean checkout in flow variant `base` with eight threads by one
-`make signoff`, started at commit 3bbeb90; the checkout took commit 028d40e,
-which changes only records and the pending rows, before the sign-off
-command started.
+`make signoff`, started at commit 3bbeb90. While it ran, the checkout took
+commits 028d40e and ea8864d, which change only records and the pending rows,
+before the sign-off command started.
 
 Six RTL changes followed RTL freeze (commit 19f991b), each with a
 global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
@@ -128,8 +128,9 @@ Open:
   refused by the sign-off command's bench rules (runs/mutants-03).
 - Parasitics: the tie net scan_out_tie_share_189 reaches three antenna
   diodes beside u_fft_rx_ram0 by Via1 cuts that land on their pin shapes,
-  and the extraction attaches no wire to those pins (0 fF); LVS passes. The flow puts diodes on tie-driven SRAM inputs, which need none;
-  that was not changed in this pass.
+  and the extraction attaches no wire to those pins (0 fF); LVS passes.
+  The flow puts diodes on tie-driven SRAM inputs, which need none; that was
+  not changed in this pass (runs/signoff-04).
 - Size: 67,204 cells against the requirement's "about 32,000"; the locked
   limit allows 64,000 logic cells and passes (53,319 logic cells).
 
