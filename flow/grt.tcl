@@ -15,8 +15,21 @@ set_propagated_clock [all_clocks]
 # repair_antennas don't see the gates behind an SRAM input. Every net into an
 # SRAM gets a diode beside the SRAM pin. The SRAM outputs each drive a read
 # buffer just off the pin, whose short net needs none.
+# Tie-driven inputs get none either: the tie cell's output diffusion already
+# discharges the net. With diodes there, the router joined three of them to
+# a shared tie net by Via1 cuts on their pin shapes alone, and the extraction
+# then left those pins without parasitics.
+proc tie_driven { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
+set skipped 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -24,6 +37,10 @@ foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || ![$term isInputSignal] } {
+      continue
+    }
+    if { [tie_driven $net] } {
+      incr skipped
       continue
     }
     lassign [$term getAvgXY] found x y
@@ -34,7 +51,7 @@ foreach inst [$block getInsts] {
     $cell setPlacementStatus PLACED
   }
 }
-puts "Antenna cells at SRAM inputs: $count"
+puts "Antenna cells at SRAM inputs: $count, tie-driven inputs left without: $skipped"
 global_connect
 legalize
 
