@@ -181,6 +181,34 @@ supply-faults: $(RESULTS_DIR)/2_2_pdn.odb
 	BAD_DB=$(FAULT_DIR)/2_2_pdn_straps.odb EXPECTED='^u_fft_rx_ram0\.u_macro has 0 Metal5 VDD straps' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_straps.log tests/faults/supply_fault.tcl
 	BAD_DB=$(FAULT_DIR)/2_2_pdn_pin.odb EXPECTED='^supply pin u_fft_rx_ram0\.u_macro/VDDARRAY! is not connected' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_pin.log tests/faults/supply_fault.tcl
 
+# Antennas at the SRAM gates
+# Neither the router nor the sign-off command sees the gates behind an SRAM
+# pin, and the kit's antenna deck credits a driver that only a higher metal
+# joins. A copy of the deck, made at run time, credits each diffusion only
+# on the layers that reach it and reads the merged GDS with the SRAMs inside.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(RESULTS_DIR)/6_final.gds
+.PHONY: antenna-check antenna-check-run antenna-fault
+antenna-check: $(ANTENNA_GDS)
+	$(MAKE) antenna-check-run ANTENNA_GDS=$<
+
+antenna-check-run:
+	@mkdir -p $(REPORTS_DIR)
+	test -s $(ANTENNA_GDS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(REPORTS_DIR)/antenna_strict.drc
+	rm -f $(REPORTS_DIR)/antenna_strict.lyrdb $(REPORTS_DIR)/antenna_strict.txt
+	klayout -b -r $(REPORTS_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN_NAME) \
+	  -rd report=$(REPORTS_DIR)/antenna_strict.lyrdb -rd threads=4 > $(REPORTS_DIR)/antenna_strict.log 2>&1
+	$(PYTHON_EXE) flow/antenna_report.py $(REPORTS_DIR)/antenna_strict.lyrdb $(REPORTS_DIR)/antenna_strict.txt || (cat $(REPORTS_DIR)/antenna_strict.txt; exit 1)
+
+# The check must fail on a copy of the final GDS without its diodes
+antenna-fault: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON_EXE) tests/faults/strip_diodes.py $< $(FAULT_DIR)/6_final_no_diodes.gds
+	! $(MAKE) antenna-check-run ANTENNA_GDS=$(FAULT_DIR)/6_final_no_diodes.gds REPORTS_DIR=$(FAULT_DIR)
+	grep "^FAIL antenna_strict" $(FAULT_DIR)/antenna_strict.txt
+
 # Netlist simulations
 # The reset check runs the netlist in four-state logic from all unknown and
 # fails on any unknown output after reset. The scan check traces the chains
@@ -239,11 +267,12 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/6_
 	exit $$status
 
 own-checks: check
-	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt
+	-rm -f $(REPORTS_DIR)/clock_report.txt $(REPORTS_DIR)/eco_slots.txt $(REPORTS_DIR)/utilization.txt $(REPORTS_DIR)/antenna_strict.txt
 	status=0; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  FINAL_LAYOUT=1 $(MAKE) layout-reports LAYOUT_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
 	$(MAKE) netlist-sims NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
+	$(MAKE) antenna-check-run ANTENNA_GDS=$(RESULTS_DIR)/6_final.gds || status=1; \
 	exit $$status
 
 # Revision B's reports go to the eco variant's reports folder.
@@ -252,6 +281,7 @@ own-checks-eco:
 	SPEF_SLOW=$(SIGNOFF_OUT_ECO)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT_ECO)/parasitics/fast_1p32V_m40C.spef \
 	  FINAL_LAYOUT=1 $(MAKE) layout-reports-run LAYOUT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
 	$(MAKE) netlist-sims-run NETLIST=$(ECO_RESULTS)/6_final.v REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
+	$(MAKE) antenna-check-run ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds REPORTS_DIR=$(ECO_REPORTS_DIR) || status=1; \
 	exit $$status
 
 # Routed layout picture, committed as doc/routed.png

@@ -13,7 +13,8 @@ MAIN_FIGURES = [
     "port_skew_ns", "clock_slew_ps", "wire_length_um", "vias", "router_violations", "power_mw",
     "ir_drop_pct", "ir_drop_mv",
 ]
-OWN_REPORTS = ["plan_check.txt", "clock_report.txt", "eco_slots.txt", "utilization.txt"]
+OWN_REPORTS = ["plan_check.txt", "clock_report.txt", "eco_slots.txt", "utilization.txt",
+               "antenna_strict.txt"]
 
 
 def table(rows, header):
