@@ -355,3 +355,14 @@ These came from the runs that followed the first pass.
        (commit 5ca95d5).
      - ECO report, signoff frozen and slack
      - see runs/eco-03
+   * - FP15
+     - The diode step before global route put a diode on every SRAM input,
+       tie-driven ones too. On one shared tie net the router joined three
+       of them by Via1 cuts on their pin shapes alone, and the extraction
+       left those pins without parasitics (run signoff-04).
+     - serious
+     - Tie-driven SRAM inputs get no diode, since the tie cell's drain
+       discharges the net (commit 2bc7400). A strict antenna deck on the
+       final GDS joins the own checks (commit cd21d03).
+     - signoff parasitics, own antenna check
+     - both pass on both revisions (runs/signoff-05, runs/checks-03)

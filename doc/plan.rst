@@ -474,7 +474,9 @@ Implementation
 Placement. Each SRAM output pin drives its own sg13g2_buf_4 in the pin-edge
 strip, 4 um off the pin, so that the long read net has a driver whose gates
 the router and the antenna repair know; the short net between them is kept
-from timing repair. Every port meets a buffer at its pin, clocks aside. The
+from timing repair. Global route puts an sg13g2_antennanp beside every SRAM
+input, since the SRAM abstracts give the router no gate area, except where a
+tie cell drives the input, whose drain already discharges the net. Every port meets a buffer at its pin, clocks aside. The
 core reset, the APB reset and scan_en are each a tree: loads in runs of
 eight along a Hilbert curve over the core, a buffer at the centre of each
 run, and so on up to the driver. A flop can reach every register of the core

@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit ea8864d.
+Written by flow/figures.py from the sign-off report and the own checks of commit cd21d03.
 Verdict: OPEN.
 
 .. list-table::
@@ -77,8 +77,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - parasitics
-     - open
-     - 3
+     - pass
+     - 0
    * - slack
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 67470
+     - 64898
    * - cell_area_um2
-     - 969780.4704
+     - 955209.024
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 57.929093367975334
+     - 57.50156958826266
    * - setup_slack_ns
-     - 0.029012
+     - 0.044877
    * - hold_slack_ns
-     - 0.032796
+     - 0.02518
    * - clock_latency_ns
-     - 2.450629570381999
+     - 2.445343943136229
    * - clock_skew_ns
-     - 0.4419240000000002
+     - 0.5102060000000002
    * - port_skew_ns
-     - 0.1516645703819992
+     - 0.16688194313622873
    * - clock_slew_ps
-     - 140.905
+     - 140.946
    * - wire_length_um
-     - 3548166.945
+     - 3532209.75
    * - vias
-     - 450993
+     - 445856
    * - router_violations
      - 0
    * - power_mw
-     - 91.3429522110045
+     - 91.31666664281398
    * - ir_drop_pct
-     - 0.14391666666666952
+     - 0.20841666666666672
    * - ir_drop_mv
-     - 1.727000000000034
+     - 2.5010000000000003
 
 .. list-table::
    :header-rows: 1
@@ -171,5 +171,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - utilization.txt
+     - pass
+     - 0
+   * - antenna_strict.txt
      - pass
      - 0

@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit ea8864d.
+Written by flow/figures.py from the sign-off report and the own checks of commit cd21d03.
 Verdict: OPEN.
 
 .. list-table::
@@ -77,8 +77,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - parasitics
-     - open
-     - 3
+     - pass
+     - 0
    * - slack
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 67204
+     - 64632
    * - cell_area_um2
-     - 966193.4016
+     - 951647.3568
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 57.82384937438898
+     - 57.39707087333601
    * - setup_slack_ns
-     - 0.028115
+     - 0.044643
    * - hold_slack_ns
-     - 0.027795
+     - 0.02417
    * - clock_latency_ns
-     - 2.4522825528980445
+     - 2.4459913404329607
    * - clock_skew_ns
-     - 0.442056
+     - 0.5116120000000004
    * - port_skew_ns
-     - 0.15117255289804454
+     - 0.16613134043296052
    * - clock_slew_ps
-     - 140.891
+     - 140.937
    * - wire_length_um
-     - 3502150.7
+     - 3486356.165
    * - vias
-     - 447830
+     - 442738
    * - router_violations
      - 0
    * - power_mw
-     - 91.2322285936028
+     - 91.20681859654415
    * - ir_drop_pct
-     - 0.14391666666666952
+     - 0.20841666666666672
    * - ir_drop_mv
-     - 1.727000000000034
+     - 2.5010000000000003
 
 .. list-table::
    :header-rows: 1
@@ -171,5 +171,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - utilization.txt
+     - pass
+     - 0
+   * - antenna_strict.txt
      - pass
      - 0

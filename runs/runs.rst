@@ -3,7 +3,7 @@ Runs
 
 One row for each layout run that decided something; the mutant runs are in
 :doc:`mutants-01`, :doc:`mutants-02` and :doc:`mutants-03`, the own checks' faults in
-:doc:`checks-02`, the clock tree in :doc:`cts-02`, the antenna repair in
+:doc:`checks-02` and :doc:`checks-03`, the clock tree in :doc:`cts-02`, the antenna repair in
 :doc:`grt-01` and the ECO in :doc:`eco-01`. Slack is at the slow corner
 (setup) and the fast corner (hold) with scan flops, clock gates, 5% derates
 and the limits' uncertainty, on ideal clocks before the tree is built, for
@@ -215,3 +215,23 @@ without fill, over the core.
      - see signoff-04
      - 67,470
      - 969,780
+   * - :doc:`signoff-05`
+     - 99af2b2 (cd21d03 for the own checks)
+     - whole sign-off, revision A (release 1.2)
+     - +0.045 (extracted)
+     - 0.00
+     - +0.024 (extracted)
+     - none
+     - clean
+     - 64,632
+     - 951,647
+   * - :doc:`signoff-05`
+     - 99af2b2 (cd21d03 for the own checks)
+     - revision B, routed (release 1.2)
+     - +0.045 (extracted)
+     - 0.00
+     - +0.025 (extracted)
+     - not read
+     - clean
+     - 64,898
+     - 955,209

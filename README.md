@@ -12,7 +12,7 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/routed.png)
 
-The picture is revision A's routed design of the release (run signoff-04),
+The picture is revision A's routed design of release 1.2 (run signoff-05),
 drawn by `make picture-routed` with Metal2 to Metal5 and the TopMetal1
 straps. The placed picture is [doc/placed.png](doc/placed.png) from the
 first pass.
@@ -21,21 +21,22 @@ first pass.
 
 Rumilly-EQ is **not signed off**. Both revisions were built to GDS from one
 clean checkout by one `make signoff` and judged by the sign-off command in
-run signoff-04 (runs/signoff-04.rst). Both levels end in SIGNOFF OPEN on two
-items, which stand in signoff/pending. The mutant check catches 24 of 30
+run signoff-05 (runs/signoff-05.rst). Both levels end in SIGNOFF OPEN on one
+item, the mutant check, which stands in signoff/pending. It catches 24 of 30
 mutants against the 85% it needs: five survivors are derived unreachable
 (runs/mutants-02), and one stays within the specified precision at the
 ports, where only a white-box check that the bench rules refuse could see
-it (runs/mutants-03). The parasitics check finds one tie net whose route
-reaches three antenna diodes without the extraction seeing it. Every timing,
-electrical, clock, layout and power check passes on both revisions, setup
-and hold at every corner and mode among them.
+it (runs/mutants-03). Three attempts on them are recorded (runs/mutants-01
+to -03), and the design and the draw stay as they are. Every other check of
+the command passes on both revisions, among them setup and hold at every
+corner and mode, parasitics, electrical rules, clock slew, DRC, LVS, antenna
+and IR drop, and so do all own checks.
 
-The figures below come from run signoff-04. Its layouts were built in one
+The figures below come from run signoff-05. Its layouts were built in one
 clean checkout in flow variant `base` with eight threads by one
-`make signoff`, started at commit 3bbeb90. While it ran, the checkout took
-commits 028d40e and ea8864d, which change only records and the pending rows,
-before the sign-off command started.
+`make signoff`, started at commit 99af2b2. During revision A's detailed
+route the checkout took commit cd21d03, which adds the strict antenna check
+to the own checks and changes no input of a stage.
 
 Six RTL changes followed RTL freeze (commit 19f991b), each with a
 global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
@@ -51,74 +52,75 @@ The outline has been fixed since freeze and the floorplan asserts it.
 | core | 2,259.84 | 1,508.22 | 3.408 |
 
 The core holds 1.005 mm2 of SRAM. Cells and macros fill 57.8% of it in the
-routed design, which has 67,204 cells with 966,193 um2 of standard cells
+routed design, which has 64,632 cells with 951,647 um2 of standard cells
 without fill.
 
 Revision A:
 
-| Target | Limit | signoff-04 (release) | signoff-03 | Where from |
+| Target | Limit | signoff-05 (release 1.2) | signoff-04 | Where from |
 |---|---|---|---|---|
-| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.028 ns | -0.27 ns, 4 endpoints | signoff slack |
-| setup, typical and fast corners | as above | +2.83 ns, +3.50 ns | +2.61 ns, +3.50 ns | signoff slack |
-| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.028 ns at the fast corner | met, +0.023 ns | signoff slack |
+| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.045 ns | +0.028 ns | signoff slack |
+| setup, typical and fast corners | as above | +2.83 ns, +3.49 ns | +2.83 ns, +3.50 ns | signoff slack |
+| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.024 ns at the fast corner | +0.028 ns | signoff slack |
 | recovery and removal | as setup and hold | met | met | signoff slack |
-| shift mode setup | 40 ns | met, +20.5 ns at the slow corner | met | signoff slack |
-| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.056 ns on extracted parasitics (0.476 ns at the fast corner) | 1.04 ns | clock report |
-| clock-pin slew at typical | 150 ps | met, 141 ps | 161 ps on 1 pin | signoff clocks |
+| shift mode setup | 40 ns | met, +20.6 ns at the slow corner | met | signoff slack |
+| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.057 ns on extracted parasitics (0.477 ns at the fast corner) | 1.056 ns | clock report |
+| clock-pin slew at typical | 150 ps | met, 141 ps | 141 ps | signoff clocks |
 | leaves beside the ECO areas | at most 6 sinks | met, 344 and 179 free slots | met | ECO slot report |
-| slew, capacitance, fanout | Liberty and SDC limits | met | 4 and 6 pins over | signoff electrical |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | signoff electrical |
 | buffer at every port | every switching port | met | met | signoff electrical |
-| parasitics of every loaded net | complete | one tie net with 3 of 17 pins at 0 fF | complete | signoff parasitics |
-| global-route overflow | none | none | none | runs/grt-03 |
+| parasitics of every loaded net | complete | complete | one tie net with 3 of 17 pins at 0 fF | signoff parasitics |
+| global-route overflow | none | none | none | route gate report |
 | DRC, LVS, routing | clean | clean | clean | signoff drc, lvs, routing |
 | antenna | clean | clean | clean | signoff antenna |
-| static IR drop | at most 3% per rail | 0.14% | 0.15% | signoff ir |
-| power on the workload | at 137.5 MHz | 91.2 mW (clock 25.3, SRAMs 8.7) | 92.7 mW | signoff power |
+| antennas at the SRAM gates | ratio 200, up to 220 may stand for the strict deck | 200.5 on one logic gate | 203.3 (run by hand) | own antenna check |
+| static IR drop | at most 3% per rail | 0.21% | 0.14% | signoff ir |
+| power on the workload | at 137.5 MHz | 91.2 mW (clock 25.3, SRAMs 8.7) | 91.2 mW | signoff power |
 | throughput | at least 68.75 Msym/s | 68.775 Msym/s | 68.775 Msym/s | bench run test=workload |
 | FIR latency | at most 10 cycles | 6 cycles | 6 cycles | bench run test=workload |
 | coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | same | signoff coverage |
 | mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | 24 of 30 | signoff mutants |
 | gate-level simulation, equivalence, crossings | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings |
 | die area | at most 3,548,673 um2 (locked goal) | 3,548,672 um2 | 3,548,672 um2 | signoff goals |
-| size | about 32,000 cells | 67,204 placed (53,319 logic cells) | 68,637 | signoff size and placement |
+| size | about 32,000 cells | 64,632 placed (53,319 logic cells) | 67,204 | signoff size and placement |
 
 Revision B:
 
-| Target | Limit | signoff-04 (release) | signoff-03 | Where from |
+| Target | Limit | signoff-05 (release 1.2) | signoff-04 | Where from |
 |---|---|---|---|---|
-| clk_core setup, slow corner | as revision A | met, +0.029 ns | -1.24 ns at the overflow flag | signoff slack |
-| hold | as revision A | met, +0.033 ns | met | signoff slack |
+| clk_core setup, slow corner | as revision A | met, +0.045 ns | +0.029 ns | signoff slack |
+| hold | as revision A | met, +0.025 ns | +0.033 ns | signoff slack |
 | STATUS clear crossing | bounded in the SDC | crossings pass | crossings pass | signoff crossings, sdc |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | met | read_clear's input, the flag's output, one fanout 9 | signoff electrical |
-| clock-pin slew at typical | 150 ps | met, 141 ps | 262 ps on 2 pins | signoff clocks |
-| parasitics of every loaded net | complete | revision A's tie net | complete | signoff parasitics |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | met | met | signoff electrical |
+| clock-pin slew at typical | 150 ps | met, 141 ps | 141 ps | signoff clocks |
+| parasitics of every loaded net | complete | complete | revision A's tie net | signoff parasitics |
 | equivalence with the patched RTL's synthesis, and with the patched RTL | proved | pass | pass | signoff equiv, rtl |
 | frozen ports, pins, pin order, outline | unchanged from revision A | pass | pass | signoff frozen |
-| cells added or moved by the ECO | at most 400 | 382 | 298 | signoff frozen and goals |
-| placement, routing, LVS, IR drop | legal, clean, at most 3% | pass, IR 0.14% | pass, 0.15% | signoff |
+| cells added or moved by the ECO | at most 400 | 381 | 382 | signoff frozen and goals |
+| placement, routing, LVS, IR drop | legal, clean, at most 3% | pass, IR 0.21% | pass, 0.14% | signoff |
 | DRC | clean | clean | clean | signoff drc |
+| antennas at the SRAM gates | as revision A | 200.5 on one logic gate | not run | own antenna check |
 | mutants | as revision A | 24 of 30 | 24 of 30 | signoff mutants |
 
 Closed in this pass:
-- Setup at the slow corner, both revisions: revision A from -0.27 to
-  +0.028 ns, with four copies of the butterfly grant for the multiplier
-  operands (runs/grt-03); global route now meets its gate (+0.050 ns,
-  hold +0.049 ns) and the release was routed without an override.
-- The routed repair kept a round that it had thrown away for one slew pin
-  more, with margins of 25% and up to three rounds: slew and capacitance
-  misses from 4 and 6 pins to none (runs/grt-03).
-- Clock-pin slew at typical, both revisions (141 ps at worst).
-- Revision B: the overflow flag sets from registered saturating writes a
-  cycle later (-1.24 ns to met), the ECO's copies read ports and APB
-  registers after revision A's buffers and hold cells, and its fanout,
-  slew, capacitance and clock-slew misses are gone; 382 cells added against
-  400 (runs/eco-03).
-- The release is one uninterrupted `make signoff` from a clean checkout.
-- CI from a fresh clone with an empty HOME passed in 17 minutes 55 seconds
-  (commit e0e75c8).
-- Own checks pass on both final layouts: the clock report, the ECO slot
-  report, the utilization report (the u_cap_ram0 strip at 65.2%, from
-  70.4%), the four-state reset simulation and the scan-shift simulation.
+- Parasitics on both revisions. The diode step ahead of global route put a
+  diode on every SRAM input, and three of them on the tie net
+  scan_out_tie_share_189 were joined by Via1 cuts on their pin shapes, which
+  the extraction did not see. Tie-driven SRAM inputs (2,494 of 3,156) now get
+  none, since the tie cell's drain discharges the net (runs/signoff-05).
+- A new own check runs a strict copy of the kit's antenna deck on the final
+  GDS, which sees the gates inside the SRAMs that neither the router nor the
+  sign-off command sees. It passes on both revisions (200.5 at worst, on one
+  logic gate) and fails on a copy without diodes (runs/checks-03).
+- Setup at the slow corner went from +0.028 to +0.045 ns on revision A and
+  from +0.029 to +0.045 ns on revision B, with the same repair.
+- The release is one uninterrupted `make signoff` from a clean checkout,
+  and the hand-off views of both revisions were built and checked.
+
+Closed in earlier passes (runs/signoff-04, runs/grt-03, runs/eco-03):
+setup and hold at every corner, slew, capacitance and fanout, clock-pin
+slew, the ECO's saturating-write timing and its 400-cell bound, and the
+utilization strip.
 
 Open:
 - Mutants: 24 of 30 (85% needed) on both levels. Five survivors are derived
@@ -126,22 +128,20 @@ Open:
   adder changes each part of G* by about 2^-17 of its value, within the
   2^-14 that the specification allows, and a checker inside the bench is
   refused by the sign-off command's bench rules (runs/mutants-03).
-- Parasitics: the tie net scan_out_tie_share_189 reaches three antenna
-  diodes beside u_fft_rx_ram0 by Via1 cuts that land on their pin shapes,
-  and the extraction attaches no wire to those pins (0 fF); LVS passes.
-  The flow puts diodes on tie-driven SRAM inputs, which need none; that was
-  not changed in this pass (runs/signoff-04).
-- Size: 67,204 cells against the requirement's "about 32,000"; the locked
+- Size: 64,632 cells against the requirement's "about 32,000"; the locked
   limit allows 64,000 logic cells and passes (53,319 logic cells).
+- The strict antenna check's allowance of 220 comes from the sign-off
+  command's notes on closing, not from the kit's rule of 200, and one logic
+  gate reads 200.5 against it.
 
-Hand-off: `make handoff` in the release checkout, after the release run,
+Hand-off: `make handoff` in the release checkout, after run signoff-05,
 built the 14 views of each revision (GDS, netlist, LEF, SPEF at three
 corners, SDC for both modes, Liberty for each mode and corner, each corner
 in a session of its own), and both passed their own check. `make pin-table`
 there gave doc/pins.rst unchanged. The views are not committed.
 
-Tag v1.0 marks release 1.0 as judged in run signoff-03; tag v1.1 marks this
-release.
+Tag v1.0 marks release 1.0 as judged in run signoff-03, tag v1.1 the
+release of run signoff-04, and tag v1.2 this release (run signoff-05).
 
 ## Building
 
@@ -159,7 +159,7 @@ KLayout's module.
 | `make global` | global placement and scan stitching |
 | `make place` | ties, SRAM read buffers, reset and scan-enable trees, port buffers, repair, legal placement |
 | `make cts` | clock trees, gate drivers, SRAM taps, setup and hold repair |
-| `make grt` | antenna cells at the SRAM inputs, global route, repair in order, the detailed-route verdict |
+| `make grt` | antenna cells at the SRAM inputs that no tie cell drives, global route, repair in order, the detailed-route verdict |
 | `make route` | fill and detailed route with antenna repair |
 | `make repair` | up to three rounds of extraction, repair at three corners and incremental route on the routed database, kept while a round improves |
 | `make final` | final database, DEF, netlist and SDC, with the supply check |
@@ -167,7 +167,8 @@ KLayout's module.
 | `make check` | cell counts, density by region and the plan check |
 | `make layout-reports` | clock report, ECO leaf slots and utilization (LAYOUT_DB, SPEF) |
 | `make netlist-sims` | four-state reset simulation and scan-shift simulation (NETLIST) |
-| `make check-fault`, `make layout-faults`, `make netlist-faults`, `make supply-faults` | the own checks on planted faults, each of which must fail |
+| `make antenna-check` | the strict antenna deck on the final GDS (ANTENNA_GDS) |
+| `make check-fault`, `make layout-faults`, `make netlist-faults`, `make supply-faults`, `make antenna-fault` | the own checks on planted faults, each of which must fail |
 | `make eco-src`, `make eco-synth`, `make eco-unit` | revision B's patched RTL and bench, its synthesis, its unit bench |
 | `make -f Makefile -f flow/eco_flow.mk eco-route eco-gds` | revision B's routed database and GDS from revision A's |
 | `make handoff`, `make handoff-A`, `make handoff-B` | hand-off views of both revisions or one (build/handoff) |
