@@ -116,6 +116,8 @@ Closed in this pass:
   from +0.029 to +0.045 ns on revision B, with the same repair.
 - The release is one uninterrupted `make signoff` from a clean checkout,
   and the hand-off views of both revisions were built and checked.
+- CI from a fresh clone of commit cda5c8d with an empty HOME passed in
+  14 minutes.
 
 Closed in earlier passes (runs/signoff-04, runs/grt-03, runs/eco-03):
 setup and hold at every corner, slew, capacitance and fanout, clock-pin
