@@ -198,19 +198,33 @@ puts "Clock drivers added for fanout: $copies"
 # that a metal-only change can clock the flop without a new buffer. A full
 # leaf is split like any other driver.
 source $::env(FLOW_DIR)/spares.tcl
-set leaf_nets [spare_feed_nets clock]
+# A split moves loads and legalization moves cells, so another leaf can come
+# near a spare flop afterwards. The search runs again until none is full.
+# Every leaf near a spare flop, split or not, keeps the limit of seven, or an
+# SRAM tap below fills the slot.
 set split_for_spares 0
-foreach flop [spare_flops] {
-  foreach net [near_feed_nets $flop $leaf_nets] {
-    if { [llength [loads_of $net]] > 7 } {
+for { set round 0 } { $round < 4 } { incr round } {
+  set leaf_nets [spare_feed_nets clock]
+  set split_in_round 0
+  foreach flop [spare_flops] {
+    foreach net [near_feed_nets $flop $leaf_nets] {
       dict set spare_leaf_nets [$net getName] 1
-      split_driver [driver_of $net] 0
-      incr split_for_spares
+      if { [llength [loads_of $net]] > 7 } {
+        split_driver [driver_of $net] 0
+        incr split_in_round
+      }
     }
   }
+  if { $split_in_round == 0 } {
+    break
+  }
+  incr split_for_spares $split_in_round
+  legalize
 }
-puts "Clock leaves split beside spare flops: $split_for_spares"
-legalize
+if { $split_in_round > 0 } {
+  error "clock leaves beside spare flops were still full after $round rounds of splits"
+}
+puts "Clock leaves split beside spare flops: $split_for_spares in $round rounds"
 
 # SRAM taps
 # The plan clocks the SRAMs about 1 ns before the registers, which gives the

@@ -1,7 +1,8 @@
 # Revision C: the discard change in metal and via layers alone, on revision
 # B's routed database. One island of spares beside the tap loop takes the new
-# flop and gates, spare buffers of the islands on the way carry the distant
-# signals to it, and only the nets whose pins changed are routed again. No
+# flop and gates, one beside the FIR's swap logic the swap gate, spare
+# buffers of the islands on the way carry the distant signals to them, and
+# only the nets whose pins changed are routed again. No
 # cell is added, removed, moved or resized. METAL_INPUT names the input.
 
 set input $::env(METAL_INPUT)
@@ -267,8 +268,6 @@ set set_gate [spare_cell $island nand2_0]
 set discard_inverter [spare_cell $island inv_0]
 set next_gate [spare_cell $island oai21_0]
 set valid_mux [spare_cell $island mux2_0]
-set swap_inverter [spare_cell $island inv_1]
-set swap_gate [spare_cell $island nor2_1]
 
 # Discard register
 # next = (discard & ~start) | (overflow & ~(target_valid | busy)), as an
@@ -295,10 +294,18 @@ attach $next_gate B1 $set_n
 attach $next_gate Y $next
 attach $flop D $next
 
-# Clock, scan enable and reset from the nearest nets with a slot
+# Clock, scan enable and reset from the nearest nets with two slots
+# The net that the discard flop joins becomes the nearest one of the other
+# spare flop in its island, which must still find a slot there.
 foreach {pin kind} {CLK clock SCE scan_enable RESET_B reset} {
-  lassign [nearest_feed_net $flop [spare_feed_nets $kind]] net distance
-  if { $net == "NULL" || [net_loads $net] >= 8 } {
+  set open_nets {}
+  foreach net [spare_feed_nets $kind] {
+    if { [net_loads $net] <= 6 } {
+      lappend open_nets $net
+    }
+  }
+  lassign [nearest_feed_net $flop $open_nets] net distance
+  if { $net == "NULL" } {
     error "no $kind net with a free slot beside [$flop getName]"
   }
   record_line [format "%s from %s, %.1f um away, %d loads before" $kind [$net getName] $distance [net_loads $net]]
@@ -356,13 +363,50 @@ attach $valid_mux X $tap_target_valid
 foreach term $tap_sinks {
   attach [$term getInst] [[$term getMTerm] getName] $tap_target_valid
 }
+# The swap gate sits in the island nearest the FIR's swap logic, so that
+# its size-1 output drives a short net into the clock gate's enable. The
+# discard flag travels there instead, from a register with a whole cycle.
 record_line "gated swap request"
+set sum_x 0.0
+set sum_y 0.0
+foreach term $fir_sinks {
+  lassign [location_of [$term getInst]] sx sy
+  set sum_x [expr { $sum_x + $sx }]
+  set sum_y [expr { $sum_y + $sy }]
+}
+set fir_x [expr { $sum_x / [llength $fir_sinks] }]
+set fir_y [expr { $sum_y / [llength $fir_sinks] }]
+set swap_island ""
+set nearest 1e9
+foreach candidate [$block getInsts] {
+  if { ![string match spare_*_nor2_1 [$candidate getName]] } {
+    continue
+  }
+  set other [spare_island_of $candidate]
+  if { [spare_in_use $candidate] || [spare_in_use [$block findInst [format "spare_%02d_inv_1" $other]]] } {
+    continue
+  }
+  lassign [location_of $candidate] gx gy
+  set distance [expr { abs($gx - $fir_x) + abs($gy - $fir_y) }]
+  if { $distance < $nearest } {
+    set swap_island $other
+    set nearest $distance
+  }
+}
+if { $swap_island eq "" } {
+  error "no island with a free inverter and NOR2 beside the FIR"
+}
+set swap_inverter [spare_cell $swap_island inv_1]
+set swap_gate [spare_cell $swap_island nor2_1]
+lassign [location_of $swap_gate] swap_x swap_y
+record_line [format "swap gate in island %d at %.0f, %.0f, %.0f um from the FIR's swap logic" \
+  $swap_island $swap_x $swap_y $nearest]
 set swap_request_n [new_net swap_request_n]
 set fir_swap_request [new_net fir_swap_request]
-attach $swap_inverter A [deliver $swap_request swap_request_metal $island_x $island_y]
+attach $swap_inverter A [deliver $swap_request swap_request_metal $swap_x $swap_y]
 attach $swap_inverter Y $swap_request_n
 attach $swap_gate A $swap_request_n
-attach $swap_gate B $discard
+attach $swap_gate B [deliver $discard solution_discard_metal $swap_x $swap_y]
 attach $swap_gate Y $fir_swap_request
 foreach term $fir_sinks {
   attach [$term getInst] [[$term getMTerm] getName] $fir_swap_request
