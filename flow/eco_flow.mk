@@ -11,6 +11,10 @@ ECO_WORK ?= $(ECO_LOGS)/work
 ECO_SCRIPTS := $(addprefix flow/,eco.tcl eco_steps.tcl eco_patch.py eco_logic.py drop_keep_outs.tcl handoff_extract.tcl) constraints/rumilly_eq_eco.sdc
 
 # Flat netlists for the comparison
+# Synthesis writes its netlist beside its database, with no rule of its own,
+# so a clean build needs these links to reach it.
+$(RESULTS_DIR)/1_2_yosys.v: $(RESULTS_DIR)/1_synth.odb ;
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RESULTS)/1_synth.odb ;
 %/1_2_yosys_flat.v: %/1_2_yosys.v flow/eco_flatten.tcl
 	FLATTEN_IN=$< FLATTEN_OUT=$@ yosys -q -c flow/eco_flatten.tcl
 
