@@ -179,8 +179,8 @@ layout-faults: $(RESULTS_DIR)/4_cts.odb
 	grep "^FAIL parasitics .*fast SPEF fast_without_tree.spef lacks" $(FAULT_DIR)/clock_report.txt
 
 # The supply check, which the final stage runs, must fail on copies of the
-# grid with one SRAM unfed, its straps removed and one supply pin left off
-# its net.
+# grid with one SRAM unfed, its straps removed, one supply pin left off its
+# net and one core rail cut off from the straps.
 .PHONY: supply-faults
 supply-faults: $(RESULTS_DIR)/2_2_pdn.odb
 	@mkdir -p $(FAULT_DIR)
@@ -190,6 +190,8 @@ supply-faults: $(RESULTS_DIR)/2_2_pdn.odb
 	BAD_DB=$(FAULT_DIR)/2_2_pdn_grid.odb EXPECTED='^the VDD grid is not connected .*u_fft_rx_ram0\.u_macro/VDD!' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_grid.log tests/faults/supply_fault.tcl
 	BAD_DB=$(FAULT_DIR)/2_2_pdn_straps.odb EXPECTED='^u_fft_rx_ram0\.u_macro has 0 Metal5 VDD straps' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_straps.log tests/faults/supply_fault.tcl
 	BAD_DB=$(FAULT_DIR)/2_2_pdn_pin.odb EXPECTED='^supply pin u_fft_rx_ram0\.u_macro/VDDARRAY! is not connected' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_pin.log tests/faults/supply_fault.tcl
+	GOOD_DB=$< BAD_DB=$(FAULT_DIR)/2_2_pdn_rail.odb $(REPORT_OPENROAD) -log $(FAULT_DIR)/cut_rail.log tests/faults/cut_rail.tcl
+	BAD_DB=$(FAULT_DIR)/2_2_pdn_rail.odb EXPECTED='^the VDD grid is not connected' REPORTS_DIR=$(FAULT_DIR) $(REPORT_OPENROAD) -log $(FAULT_DIR)/supply_rail.log tests/faults/supply_fault.tcl
 
 # Antennas at the SRAM gates
 # Neither the router nor the sign-off command sees the gates behind an SRAM
