@@ -47,7 +47,10 @@ write_verilog $work/before.v
 write_places $work/before.places
 exec $python $::env(FLOW_DIR)/eco_patch.py $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) \
   $work/before.v $work/before.places $work/patch.tcl $work/patch.txt >@ stdout 2>@ stderr
+set tight [tight_patch_nets $work/patch.tcl]
+record_line "nets that the patch loads with setup slack under $isolate_slack_limit ns: [dict size $tight]"
 apply_patch $work/patch.tcl
+record_line "isolation buffers: [isolate_new_loads $tight]"
 # Revision B's own crossing names cells that only the patch adds.
 read_constraints $::env(FLOW_DIR)/../constraints/rumilly_eq_eco.sdc
 write_verilog $work/patched.v

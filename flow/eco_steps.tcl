@@ -265,6 +265,78 @@ proc eco_remove { inst_name } {
   unset eco_insts($inst_name)
 }
 
+# New loads on tight nets
+# A copy that reads a net of one of revision A's tight paths adds its pin and
+# wire to that path: two decode copies on paddr[5] after its input buffer
+# cost the APB register write path 0.22 ns (runs/eco-05), which the repair
+# cannot win back, since it may change only the new cells. The setup slack
+# of each net that the patch will load is read before the patch, and the new
+# loads of a net under the limit go behind one buffer beside its driver.
+set isolate_slack_limit 0.5
+
+proc tight_patch_nets { path } {
+  global isolate_slack_limit
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set tight [dict create]
+  foreach {all name} [regexp -all -inline -line {^eco_connect \{[^\}]*\} \S+ \{([^\}]*)\}$} $text] {
+    if { [dict exists $tight $name] } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set slack [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slack_max]
+        if { $slack != "" && $slack != "INF" && $slack < $isolate_slack_limit } {
+          dict set tight $name $slack
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] == "INPUT" } {
+        set slack [get_property [get_ports [$port getName]] slack_max]
+        if { $slack != "" && $slack != "INF" && $slack < $isolate_slack_limit } {
+          dict set tight $name $slack
+        }
+      }
+    }
+  }
+  return $tight
+}
+
+proc isolate_new_loads { tight } {
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name slack} $tight {
+    set net [$block findNet $name]
+    set loads {}
+    set driver NULL
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      } elseif { [$term isInputSignal] && [dict exists $::eco_created [[$term getInst] getName]] } {
+        lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set first [$term getInst]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    lassign [expr { $driver != "NULL" ? [$driver getLocation] : [$first getLocation] }] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_isolate_$added -net_name eco_isolate_net_$added
+    record_line [format "new loads of %s (setup slack %.3f ns before the patch): %d behind eco_isolate_%d" \
+      $name $slack [llength $loads] $added]
+    incr added
+  }
+  return $added
+}
+
 # Timing repair on the new cells
 # Only the cells that the patch added may be sized or buffered, so every
 # other instance is held with dont_touch while repair runs, and only the
@@ -327,9 +399,49 @@ proc repair_new_cells { before_places parasitics } {
 # Hold at the patch's flops
 # repair_timing -hold stops on the held cells (RSZ-3009), so a flop input
 # that a new cell drives, or any input of a new flop, gets delay cells of
-# its own there when it misses hold, up to two.
+# its own when it misses hold, up to three. Each goes on the input pin of
+# the worst hold path that has the most setup slack, not at the flop: an APB
+# register's input can be tight for setup and hold at once, and a delay cell
+# at its D pin broke setup there (runs/eco-04). A held cell's pin is freed
+# for the insertion alone, so no old cell is moved or resized.
+set hold_delay_cell sg13g2_dlygate4sd3_1
+# About the delay cell's delay at the slow corner, 0.54 to 0.71 ns at light
+# loads, with margin
+set hold_delay_setup_room 0.8
+set hold_delay_margin 0.05
+
+proc hold_delay_site { pin } {
+  set best ""
+  set best_setup -1e9
+  # The path's pins are gathered first: a slack query searches again and
+  # frees the path's points (signal 11 otherwise).
+  set pins {}
+  set points [get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0] points]
+  # The first point is the launching clock pin or the input port.
+  foreach point [lrange $points 1 end] {
+    set point_pin [get_property $point pin]
+    if { [get_property $point_pin direction] == "input" } {
+      lappend pins $point_pin
+    }
+  }
+  foreach candidate $pins {
+    set term [sta::sta_to_db_pin $candidate]
+    if { $term == "NULL" || [[[$term getInst] getMaster] isBlock] } {
+      continue
+    }
+    set setup [get_property $candidate slack_max]
+    if { $setup != "" && $setup != "INF" && $setup > $best_setup } {
+      set best $candidate
+      set best_setup $setup
+    }
+  }
+  return [list $best $best_setup]
+}
+
 proc hold_delay_cells { before_places } {
+  global hold_delay_cell hold_delay_setup_room hold_delay_margin
   set added 0
+  set left {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
       continue
@@ -351,17 +463,32 @@ proc hold_delay_cells { before_places } {
         continue
       }
       set pin [get_pins -quiet "[$inst getName]/$input"]
-      for { set round 0 } { $pin != "" && $round < 2 } { incr round } {
+      # The margin covers the routing after this step, which cost up to
+      # 0.05 ns on placement parasitics' figure (runs/eco-05).
+      for { set round 0 } { $pin != "" && $round < 3 } { incr round } {
         set slack [get_property $pin slack_min]
-        if { $slack == "" || $slack == "INF" || $slack >= 0.0 } {
+        if { $slack == "" || $slack == "INF" || $slack >= $hold_delay_margin } {
           break
         }
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [microns $x] [microns $y]] \
+        lassign [hold_delay_site $pin] site setup
+        if { $site == "" || $setup < $hold_delay_setup_room } {
+          lappend left [format "%s/%s (hold %.3f ns, setup room %.3f ns)" [$inst getName] $input $slack $setup]
+          break
+        }
+        set site_term [sta::sta_to_db_pin $site]
+        set site_inst [$site_term getInst]
+        set held [$site_inst isDoNotTouch]
+        $site_inst setDoNotTouch 0
+        lassign [$site_inst getLocation] x y
+        insert_buffer -buffer_cell $hold_delay_cell -load_pins $site -location [list [microns $x] [microns $y]] \
           -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        $site_inst setDoNotTouch $held
         incr added
       }
     }
+  }
+  if { [llength $left] > 0 } {
+    record_line "hold left without room for a delay cell: [join $left {, }]"
   }
   return $added
 }
