@@ -820,7 +820,8 @@ eq_tap_loop (parameter NUM_TAPS)
   out load_valid, load_index, load_i, load_q; out swap_request; swap_done;
   out busy (first target to swap_done); out update_done (pulse);
   read_index[4:0], out read_i[15:0], read_q[15:0] (the stored taps, zero
-  beyond NUM_TAPS - 1).
+  beyond NUM_TAPS - 1). Revision C adds solution_discard, which holds the
+  swap request register clear while it is set.
 
 eq_capture
   in_valid, in_sym, in_i[9:0], in_q[9:0], in_known, in_ref[1:0] (registered
@@ -944,20 +945,21 @@ cycle of its first target. It is discarded exactly when the flag was high,
 with the tap loop idle, in some cycle from its start to the cycle before its
 first target.
 
-The flop gates two nets and nothing else:
+The flop gates the tap loop's target strobe and its swap request, and
+nothing else:
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Drives
+   * - Signal
+     - Where
      - Value
    * - tap_target_valid
      - eq_tap_loop target_valid
      - ``target_valid & ~solution_discard``
-   * - fir_swap_request
-     - eq_fir swap_request
-     - ``swap_request & ~solution_discard``
+   * - swap_request
+     - eq_tap_loop's swap request register, next state
+     - ``load_valid & (load_index == NUM_TAPS - 1) & ~solution_discard``
 
 The solver, the schedule and every other unit see the ungated signals. While
 the flop is set no target reaches the tap loop, so no tap moves, no swap is
@@ -965,7 +967,10 @@ requested and TAP_UPDATES does not count, and the FIR's taps and the TAP[i]
 readback keep the previous set. The solver runs and ends as usual, so
 SOLVER_BUSY reads as in revision B. The swap gate never acts in normal
 operation, because the flop cannot rise while the tap loop is busy. It is
-there so that a set flop can never let a swap through.
+there so that a set flop can never let a swap through. It sits at the swap
+request register's input, which has about 3.9 ns of setup slack, and not on
+the register's output, which runs into the FIR's clock gate with 0.15 ns
+(runs/metal-02). The tap loop takes the flop as an input of its own for it.
 
 The flop has to watch the whole time from the solver's start to its first
 target. The per-bin pass takes about 11,000 cycles (43 a bin) and the inverse

@@ -1,8 +1,7 @@
 # Revision C: the discard change in metal and via layers alone, on revision
 # B's routed database. One island of spares beside the tap loop takes the new
-# flop and gates, one beside the FIR's swap logic the swap gate, spare
-# buffers of the islands on the way carry the distant signals to them, and
-# only the nets whose pins changed are routed again. No
+# flop and gates, spare buffers of the islands on the way carry the distant
+# signals to it, and only the nets whose pins changed are routed again. No
 # cell is added, removed, moved or resized. METAL_INPUT names the input.
 
 set input $::env(METAL_INPUT)
@@ -243,10 +242,8 @@ set overflow [[[flop_named u_accum.overflow*] findITerm Q] getNet]
 set solver_start [[[flop_named u_sched.solver_start*] findITerm Q] getNet]
 set target_valid [[[flop_named u_solver.target_valid*] findITerm Q] getNet]
 set tap_loop_busy [[[flop_named u_tap_loop.busy*] findITerm Q] getNet]
-set swap_request [[[flop_named u_tap_loop.swap_request*] findITerm Q] getNet]
 set tap_sinks [unit_sinks $target_valid u_tap_loop]
-set fir_sinks [unit_sinks $swap_request u_fir]
-record_line "target_valid sinks in the tap loop: [llength $tap_sinks], swap_request sinks in the FIR: [llength $fir_sinks]"
+record_line "target_valid sinks in the tap loop: [llength $tap_sinks]"
 
 # The island beside the tap loop
 lassign [spare_target_centre [dict get $spare_targets tap_loop]] tap_x tap_y
@@ -268,6 +265,8 @@ set set_gate [spare_cell $island nand2_0]
 set discard_inverter [spare_cell $island inv_0]
 set next_gate [spare_cell $island oai21_0]
 set valid_mux [spare_cell $island mux2_0]
+set swap_inverter [spare_cell $island inv_1]
+set swap_gate [spare_cell $island nor2_1]
 
 # Discard register
 # next = (discard & ~start) | (overflow & ~(target_valid | busy)), as an
@@ -294,13 +293,11 @@ attach $next_gate B1 $set_n
 attach $next_gate Y $next
 attach $flop D $next
 
-# Clock, scan enable and reset from the nearest nets with two slots
-# The net that the discard flop joins becomes the nearest one of the other
-# spare flop in its island, which must still find a slot there.
+# Clock, scan enable and reset from the nearest nets with a slot
 foreach {pin kind} {CLK clock SCE scan_enable RESET_B reset} {
   set open_nets {}
   foreach net [spare_feed_nets $kind] {
-    if { [net_loads $net] <= 6 } {
+    if { [net_loads $net] < 8 } {
       lappend open_nets $net
     }
   }
@@ -354,7 +351,7 @@ record_line [format "scan link into %s from net %s, %.0f um" [$link getName] [$l
 attach $flop SCD $link_net
 attach $link SCD $discard
 
-# Gated target strobe and swap request
+# Gated target strobe
 record_line "gated target strobe"
 set tap_target_valid [new_net tap_target_valid]
 attach $valid_mux A0 $target_valid_here
@@ -363,54 +360,22 @@ attach $valid_mux X $tap_target_valid
 foreach term $tap_sinks {
   attach [$term getInst] [[$term getMTerm] getName] $tap_target_valid
 }
-# The swap gate sits in the island nearest the FIR's swap logic, so that
-# its size-1 output drives a short net into the clock gate's enable. The
-# discard flag travels there instead, from a register with a whole cycle.
+# Gated swap request
+# The tap loop's swap request register does not set while the discard flop
+# is set, so its next state passes an inverter and a NOR2 with the flag.
+# That input has about 3.9 ns of setup slack in revision B, where the
+# register's output runs into the FIR's clock gate with 0.15 ns (runs/metal-02).
 record_line "gated swap request"
-set sum_x 0.0
-set sum_y 0.0
-foreach term $fir_sinks {
-  lassign [location_of [$term getInst]] sx sy
-  set sum_x [expr { $sum_x + $sx }]
-  set sum_y [expr { $sum_y + $sy }]
-}
-set fir_x [expr { $sum_x / [llength $fir_sinks] }]
-set fir_y [expr { $sum_y / [llength $fir_sinks] }]
-set swap_island ""
-set nearest 1e9
-foreach candidate [$block getInsts] {
-  if { ![string match spare_*_nor2_1 [$candidate getName]] } {
-    continue
-  }
-  set other [spare_island_of $candidate]
-  if { [spare_in_use $candidate] || [spare_in_use [$block findInst [format "spare_%02d_inv_1" $other]]] } {
-    continue
-  }
-  lassign [location_of $candidate] gx gy
-  set distance [expr { abs($gx - $fir_x) + abs($gy - $fir_y) }]
-  if { $distance < $nearest } {
-    set swap_island $other
-    set nearest $distance
-  }
-}
-if { $swap_island eq "" } {
-  error "no island with a free inverter and NOR2 beside the FIR"
-}
-set swap_inverter [spare_cell $swap_island inv_1]
-set swap_gate [spare_cell $swap_island nor2_1]
-lassign [location_of $swap_gate] swap_x swap_y
-record_line [format "swap gate in island %d at %.0f, %.0f, %.0f um from the FIR's swap logic" \
-  $swap_island $swap_x $swap_y $nearest]
-set swap_request_n [new_net swap_request_n]
-set fir_swap_request [new_net fir_swap_request]
-attach $swap_inverter A [deliver $swap_request swap_request_metal $swap_x $swap_y]
-attach $swap_inverter Y $swap_request_n
-attach $swap_gate A $swap_request_n
-attach $swap_gate B [deliver $discard solution_discard_metal $swap_x $swap_y]
-attach $swap_gate Y $fir_swap_request
-foreach term $fir_sinks {
-  attach [$term getInst] [[$term getMTerm] getName] $fir_swap_request
-}
+set swap_flop [flop_named u_tap_loop.swap_request*]
+set swap_next [[$swap_flop findITerm D] getNet]
+set swap_next_n [new_net swap_next_n]
+set swap_next_gated [new_net swap_next_gated]
+attach $swap_inverter A $swap_next
+attach $swap_inverter Y $swap_next_n
+attach $swap_gate A $swap_next_n
+attach $swap_gate B $discard
+attach $swap_gate Y $swap_next_gated
+attach $swap_flop D $swap_next_gated
 
 # Nothing in the base layers moves
 if { [cell_places] != $before_places } {

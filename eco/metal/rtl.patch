@@ -1,24 +1,35 @@
+--- a/rtl/eq_tap_loop.sv
++++ b/rtl/eq_tap_loop.sv
+@@ -7,6 +7,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        target_valid,
++  input  logic        solution_discard,
+   input  logic [4:0]  target_index,
+   input  logic [15:0] target_i,
+   input  logic [15:0] target_q,
+@@ -121,7 +122,8 @@
+       busy <= 1'b0;
+       update_done <= 1'b0;
+     end else begin
+-      swap_request <= load_valid && load_index == 5'(NUM_TAPS - 1);
++      // No swap is requested while a solution is discarded.
++      swap_request <= load_valid && load_index == 5'(NUM_TAPS - 1) && !solution_discard;
+       update_done <= swap_waiting & swap_done;
+       if (swap_request) begin
+         swap_waiting <= 1'b1;
 --- a/rtl/rumilly_eq.sv
 +++ b/rtl/rumilly_eq.sv
-@@ -81,6 +81,9 @@
+@@ -81,6 +81,8 @@
    logic        swap_done;
    logic        tap_loop_busy;
    logic        tap_update_done;
 +  logic        solution_discard;
 +  logic        tap_target_valid;
-+  logic        fir_swap_request;
  
    // Solver targets
    logic        target_valid;
-@@ -341,20 +344,37 @@
-     .load_index  (load_index),
-     .load_i      (load_i),
-     .load_q      (load_q),
--    .swap_request(swap_request),
-+    .swap_request(fir_swap_request),
-     .swap_done   (swap_done),
-     .sym_valid   (sym_valid),
-     .sym_i       (sym_i),
+@@ -348,13 +350,30 @@
      .sym_q       (sym_q)
    );
  
@@ -37,7 +48,6 @@
 +  end
 +
 +  assign tap_target_valid = target_valid && !solution_discard;
-+  assign fir_swap_request = swap_request && !solution_discard;
 +
    // Tap loop
    eq_tap_loop #(
@@ -47,6 +57,7 @@
      .rst_n       (core_rst_n),
 -    .target_valid(target_valid),
 +    .target_valid(tap_target_valid),
++    .solution_discard(solution_discard),
      .target_index(target_index),
      .target_i    (target_i),
      .target_q    (target_q),
