@@ -98,12 +98,17 @@ rule eco_leaf_sinks [expr { [llength $crowded] == 0 }] \
 # The clock leaf, the scan-enable leaf and the core reset leaf nearest each
 # free spare flop keep a slot, so that a metal-only change can connect the
 # flop to all three without a new buffer. Flops that a change has used are
-# listed apart.
+# listed apart. Each island's two flops share their nearest nets, so once a
+# change uses one, the other may find those nets full. That is listed with
+# the nearest net that still has a slot, and is no failure, since the limit
+# binds the base layers as built.
 set spare_limit 7
 set free_flops {}
+set used_islands [dict create]
 foreach flop [spare_flops] {
   if { [spare_in_use $flop] } {
     info_line "spare [$flop getName] in use"
+    dict set used_islands [spare_island_of $flop] 1
   } else {
     lappend free_flops $flop
   }
@@ -121,7 +126,17 @@ foreach kind {clock scan_enable reset} {
     }
     set loads [net_loads $net]
     info_line [format "spare %-16s %-11s %-44s %5.1f um  %d loads" [$flop getName] $kind [$net getName] $distance $loads]
-    if { $loads > $spare_limit } {
+    if { $loads > $spare_limit && [dict exists $used_islands [spare_island_of $flop]] } {
+      set open_nets {}
+      foreach other $nets {
+        if { [net_loads $other] <= $spare_limit } {
+          lappend open_nets $other
+        }
+      }
+      lassign [nearest_feed_net $flop $open_nets] open_net open_distance
+      info_line [format "spare %-16s %-11s slot taken by its island's other flop, next %s %.1f um" \
+        [$flop getName] $kind [expr { $open_net == "NULL" ? "none" : [$open_net getName] }] $open_distance]
+    } elseif { $loads > $spare_limit } {
       lappend full "[$flop getName] $kind [$net getName] ($loads)"
     }
   }
