@@ -113,6 +113,10 @@ if { ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) } {
   route_and_repair_antennas
   write_db $work/after.odb
   extract after $work/after.odb
+  if { [routed_hold_pass $before_places] } {
+    write_db $work/after_hold.odb
+    extract after_hold $work/after_hold.odb
+  }
 } else {
   record_line "timing repair of the new cells left out (ECO_REPAIR=0)"
 }

@@ -493,6 +493,35 @@ proc hold_delay_cells { before_places } {
   return $added
 }
 
+# Hold on extracted parasitics
+# The delay cells of the repair are placed on placement parasitics, which
+# read held_clear's hold 0.1 ns better than the routed design did
+# (runs/eco-05). A miss left after routing gets its delay cells on the
+# extracted parasitics that the caller has read, and only their nets are
+# routed again. Returns whether cells were added.
+proc routed_hold_pass { before_places } {
+  global routed
+  if { [sta::worst_slack_cmd min] >= 0.0 } {
+    return 0
+  }
+  remove_fillers
+  set before_nets [net_signatures]
+  set places [cell_places]
+  global_route -start_incremental
+  set held [hold_old_cells $before_places]
+  set added [hold_delay_cells $before_places]
+  release_old_cells $held
+  record_line "routed hold pass: $added delay cells"
+  set locked [lock_cells $places]
+  legalize
+  unlock_cells $locked
+  global_connect
+  record_line "nets rerouted after the routed hold pass: [destroy_changed_wires $before_nets]"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_hold.rpt
+  route_and_repair_antennas
+  return [expr { $added > 0 }]
+}
+
 # Detailed route, antenna repair with further routes, then fill
 proc route_and_repair_antennas { } {
   global route_args fill_cells
