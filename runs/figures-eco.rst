@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit c471c89.
+Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
 Verdict: FAIL.
 
 .. list-table::
@@ -81,7 +81,7 @@ Verdict: FAIL.
      - 0
    * - slack
      - fail
-     - 1
+     - 2
    * - clocks
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66555
+     - 66564
    * - cell_area_um2
-     - 982031.2992
+     - 982183.7088
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.28853061870623
+     - 58.29300229066438
    * - setup_slack_ns
-     - -0.256241
+     - 0.038798
    * - hold_slack_ns
-     - 0.019218
+     - -0.043689
    * - clock_latency_ns
-     - 2.458779745334031
+     - 2.4439735461364034
    * - clock_skew_ns
-     - 0.6217329999999999
+     - 0.6282330000000003
    * - port_skew_ns
-     - 0.17136374533403131
+     - 0.16750854613640342
    * - clock_slew_ps
-     - 137.986
+     - 131.48000000000002
    * - wire_length_um
-     - 3559306.035
+     - 3561240.47
    * - vias
-     - 452592
+     - 452747
    * - router_violations
      - 0
    * - power_mw
-     - 94.01087669427913
+     - 94.00517028683214
    * - ir_drop_pct
-     - 0.1504166666666714
+     - 0.14933333333333465
    * - ir_drop_mv
-     - 1.8050000000000566
+     - 1.7920000000000158
 
 .. list-table::
    :header-rows: 1

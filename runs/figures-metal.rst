@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit c471c89.
+Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
 Verdict: FAIL.
 
 .. list-table::
@@ -81,7 +81,7 @@ Verdict: FAIL.
      - 0
    * - slack
      - fail
-     - 1
+     - 2
    * - clocks
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66555
+     - 66564
    * - cell_area_um2
-     - 982031.2992
+     - 982183.7088
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.28853061870623
+     - 58.29300229066438
    * - setup_slack_ns
-     - -0.735727
+     - 0.038412
    * - hold_slack_ns
-     - 0.019124
+     - -0.043689
    * - clock_latency_ns
-     - 2.45873192500872
+     - 2.444587829787234
    * - clock_skew_ns
-     - 0.6266079999999996
+     - 0.6279539999999999
    * - port_skew_ns
-     - 0.17168692500872007
+     - 0.16737582978723387
    * - clock_slew_ps
-     - 137.987
+     - 131.48499999999999
    * - wire_length_um
-     - 3560891.885
+     - 3563037.47
    * - vias
-     - 452647
+     - 452838
    * - router_violations
      - 0
    * - power_mw
-     - 94.01900278708081
+     - 94.013708296624
    * - ir_drop_pct
-     - 0.15024999999999994
+     - 0.14933333333333465
    * - ir_drop_mv
-     - 1.802999999999999
+     - 1.7920000000000158
 
 .. list-table::
    :header-rows: 1
@@ -174,5 +174,5 @@ Verdict: FAIL.
      - pass
      - 0
    * - antenna_strict.txt
-     - pass
+     - missing
      - 0

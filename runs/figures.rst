@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit c471c89.
+Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
 Verdict: OPEN.
 
 .. list-table::
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 66287
+     - 66288
    * - cell_area_um2
-     - 978451.488
+     - 978507.7344
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.1834995618798
+     - 58.18514982176911
    * - setup_slack_ns
-     - 0.017924
+     - 0.038196
    * - hold_slack_ns
-     - 0.018883
+     - 0.029199
    * - clock_latency_ns
-     - 2.457796687150838
+     - 2.442805972590782
    * - clock_skew_ns
-     - 0.6236060000000001
+     - 0.6280229999999998
    * - port_skew_ns
-     - 0.1710266871508379
+     - 0.16553897259078187
    * - clock_slew_ps
-     - 137.92399999999998
+     - 131.45999999999998
    * - wire_length_um
-     - 3513942.44
+     - 3514865.005
    * - vias
-     - 449536
+     - 449545
    * - router_violations
      - 0
    * - power_mw
-     - 93.89327807716563
+     - 93.88646886294754
    * - ir_drop_pct
-     - 0.15016666666665496
+     - 0.1491666666666632
    * - ir_drop_mv
-     - 1.8019999999998593
+     - 1.7899999999999583
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - eco_slots.txt
-     - fail
-     - 1
+     - pass
+     - 0
    * - utilization.txt
      - pass
      - 0

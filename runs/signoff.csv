@@ -1,47 +1,47 @@
 name,figure,value
 rumilly_eq,bench_fir_latency_cycles,6
 rumilly_eq,bench_msym_per_s,68.775
-rumilly_eq,cell_area_um2,978451
+rumilly_eq,cell_area_um2,978508
 rumilly_eq,core_area_um2,3.40834e+06
 rumilly_eq,die_area_um2,3.54867e+06
 rumilly_eq,excepted_endpoints,4414
 rumilly_eq,exceptions,26
-rumilly_eq,hold_slack_ns,0.018883
+rumilly_eq,hold_slack_ns,0.029199
 rumilly_eq,max_delays_ns,67.27
 rumilly_eq,period_ns,7.27
-rumilly_eq,power_mw,93.8933
-rumilly_eq,setup_slack_ns,0.017924
+rumilly_eq,power_mw,93.8865
+rumilly_eq,setup_slack_ns,0.038196
 rumilly_eq,synth_cells,108834
 rumilly_eq,timed_endpoints,28910
-rumilly_eq,wire_length_um,3.51394e+06
+rumilly_eq,wire_length_um,3.51487e+06
 rumilly_eq_eco,bench_fir_latency_cycles,6
 rumilly_eq_eco,bench_msym_per_s,68.775
-rumilly_eq_eco,cell_area_um2,982031
+rumilly_eq_eco,cell_area_um2,982184
 rumilly_eq_eco,core_area_um2,3.40834e+06
 rumilly_eq_eco,die_area_um2,3.54867e+06
-rumilly_eq_eco,eco_cells_added_or_moved,379
+rumilly_eq_eco,eco_cells_added_or_moved,390
 rumilly_eq_eco,excepted_endpoints,4428
 rumilly_eq_eco,exceptions,28
-rumilly_eq_eco,hold_slack_ns,0.019218
+rumilly_eq_eco,hold_slack_ns,-0.043689
 rumilly_eq_eco,max_delays_ns,67.27
 rumilly_eq_eco,period_ns,7.27
-rumilly_eq_eco,power_mw,94.0109
-rumilly_eq_eco,setup_slack_ns,-0.256241
+rumilly_eq_eco,power_mw,94.0052
+rumilly_eq_eco,setup_slack_ns,0.038798
 rumilly_eq_eco,synth_cells,109549
 rumilly_eq_eco,timed_endpoints,28944
-rumilly_eq_eco,wire_length_um,3.55931e+06
+rumilly_eq_eco,wire_length_um,3.56124e+06
 rumilly_eq_metal,bench_fir_latency_cycles,6
 rumilly_eq_metal,bench_msym_per_s,68.775
-rumilly_eq_metal,cell_area_um2,982031
+rumilly_eq_metal,cell_area_um2,982184
 rumilly_eq_metal,core_area_um2,3.40834e+06
 rumilly_eq_metal,die_area_um2,3.54867e+06
 rumilly_eq_metal,excepted_endpoints,4430
 rumilly_eq_metal,exceptions,28
-rumilly_eq_metal,hold_slack_ns,0.019124
+rumilly_eq_metal,hold_slack_ns,-0.043689
 rumilly_eq_metal,max_delays_ns,67.27
 rumilly_eq_metal,period_ns,7.27
-rumilly_eq_metal,power_mw,94.019
-rumilly_eq_metal,setup_slack_ns,-0.735727
-rumilly_eq_metal,synth_cells,109374
+rumilly_eq_metal,power_mw,94.0137
+rumilly_eq_metal,setup_slack_ns,0.038412
+rumilly_eq_metal,synth_cells,109271
 rumilly_eq_metal,timed_endpoints,28950
-rumilly_eq_metal,wire_length_um,3.56089e+06
+rumilly_eq_metal,wire_length_um,3.56304e+06
