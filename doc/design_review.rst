@@ -391,7 +391,7 @@ revision C.
      - Each island has five ties for its 33 inputs, at most eight loads
        each (flow/spares.tcl). The plan check's spare_ties rule counts them.
      - signoff electrical on revisions A, B and C, plan check
-     - electrical passes on revisions A, B and C, and the plan check finds no tie over eight loads (runs/signoff-06)
+     - electrical passes on revisions A, B and C, and the plan check finds no tie over eight loads (runs/signoff-07)
    * - SC2
      - The solver starts on the saturated bank as the epoch closes, and its
        first target comes 95 to 116 us later. A rule keyed to the flag at
@@ -403,7 +403,7 @@ revision C.
        Revision C).
      - bench run test=discard of revision C (a saturation in the last window,
        cleared before the first target), which fails on revision B's RTL
-     - passes on revision C, fails on revision B's RTL (runs/metal-01, runs/signoff-06)
+     - passes on revision C with the swap gate at the register input (runs/metal-02, runs/signoff-07), and failed on revision B's RTL (runs/metal-01)
    * - SC3
      - Clock leaves, scan_en and the core reset are buffered in groups of
        eight, so a spare flop makes a ninth load, and a metal-only change
@@ -413,7 +413,7 @@ revision C.
        may be the nearest to a spare flop, the clock stage splits every full
        leaf near one, and each island has a delay cell (runs/spares-01).
      - ECO slot report on revision A, electrical and hold of revision C
-     - the slot report meets 425 of 426 nets and fails on spare_41_flop_0's clock leaf (8 loads). Revision C passes electrical and hold, and misses setup on its swap gate (runs/signoff-06)
+     - the slot report meets all 426 nets on revision A once the clock stage splits leaves until none beside a spare flop is full. Revision C's flop found its slots and passes electrical. Revision B's new flops take four slots beside islands 33 and 52, and revisions B and C miss hold by 0.044 ns on a path of revision B's (runs/signoff-07)
    * - SC4
      - The usual dont_touch on spares stops the tree builder on a flop
        (ODB-0370).
@@ -421,4 +421,4 @@ revision C.
      - dont_touch on spare gates and ties only. The spare flops stay free and
        on no clock net.
      - clock tree stage of revision A with the spares in, plan check
-     - the tree stage ran with 142 free spare flops, and the plan check finds dont_touch on gates and ties only (runs/signoff-06)
+     - the tree stage ran with 142 free spare flops, and the plan check finds dont_touch on gates and ties only (runs/signoff-07)
