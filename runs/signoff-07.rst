@@ -112,6 +112,8 @@ The slot report fails on revision B, as in runs/signoff-06::
 
    FAIL spare_slots                over 7 loads: spare_33_flop_0 scan_enable fanout_scan_en_0_45_net (8), spare_33_flop_1 scan_enable fanout_scan_en_0_45_net (8), spare_52_flop_1 scan_enable fanout_scan_en_0_330_net (8), spare_52_flop_1 reset fanout__053141__0_155_net (8)
 
+Its other own checks pass: the reset and scan simulations, and the strict
+antenna check with the same 200.4 gate as revision A (12 items under 220).
 Revision A leaves a free slot on the scan-enable and reset trees only
 beside the spare flops, since every other group of those trees has eight
 loads. Revision B's six new flops take the nearest slot, and three of them
@@ -149,6 +151,7 @@ only on revision B's four nets::
    INFO spare spare_00_flop_1  reset       slot taken by its island's other flop, next fanout__053141__0_162_net 8.5 um
    FAIL spare_slots                over 7 loads: spare_33_flop_0 scan_enable fanout_scan_en_0_45_net (8), ...
    PASS scan: every chain shifts its length
+   PASS antenna_strict             0 items over a ratio of 220 or outside the ratio rules, 12 between 200 and 220
 
 Results
 -------
@@ -210,7 +213,6 @@ four nets beside two islands, and revision C's on the same four. The fix
 for the hold miss (ef0e729) was replayed on this run's revision B, and run
 in a whole ECO in a scratch checkout, where it met hold but missed setup by
 0.050 ns on the APB write path (runs/eco-05); neither is in this run's
-figures. The strict antenna check on revision C's GDS was still running
-when these records were written. `make handoff` was not run on this run's
+figures. `make handoff` was not run on this run's
 layouts; the hand-off views of runs/signoff-06 came from the earlier
 layouts.
