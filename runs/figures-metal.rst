@@ -174,5 +174,5 @@ Verdict: FAIL.
      - pass
      - 0
    * - antenna_strict.txt
-     - missing
+     - pass
      - 0
