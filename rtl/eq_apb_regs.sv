@@ -68,7 +68,7 @@ module eq_apb_regs #(
   localparam logic [3:0]  STEP_DEFAULT      = 4'd2;
   localparam logic [10:0] EPOCH_LEN_DEFAULT = 11'd8;
   localparam logic [15:0] LAMBDA_DEFAULT    = 16'd655;
-  localparam logic [31:0] EPOCH_LEN_MAX     = 32'd1024;
+  localparam logic [10:0] EPOCH_LEN_MAX     = 11'd1024;
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -226,12 +226,11 @@ module eq_apb_regs #(
     end
   end
 
-  // The clamp applies to the whole written word, so 4096 stores 1024.
   always_comb begin
-    if (write_word == 32'd0) begin
+    if (write_word[10:0] == 11'd0) begin
       epoch_len_clamped = 11'd1;
-    end else if (write_word > EPOCH_LEN_MAX) begin
-      epoch_len_clamped = EPOCH_LEN_MAX[10:0];
+    end else if (write_word[10:0] > EPOCH_LEN_MAX) begin
+      epoch_len_clamped = EPOCH_LEN_MAX;
     end else begin
       epoch_len_clamped = write_word[10:0];
     end

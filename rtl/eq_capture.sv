@@ -95,7 +95,9 @@ module eq_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_known <= 1'b0;
-    end else if (!enable) begin
+    end else if (!enable || flush) begin
+      // flush lags enable by a cycle, and a run start taken while it blocks
+      // the arrival would be lost.
       previous_known <= 1'b0;
     end else if (symbol_sample) begin
       previous_known <= in_known;

@@ -19,6 +19,9 @@ module eq_fir #(
   input  logic [15:0] load_q,
   input  logic        swap_request,
   output logic        swap_done,
+  input  logic [4:0]  read_index,
+  output logic [15:0] read_i,
+  output logic [15:0] read_q,
   output logic        sym_valid,
   output logic [11:0] sym_i,
   output logic [11:0] sym_q
@@ -412,6 +415,20 @@ module eq_fir #(
     end else begin
       active_i <= shadow_i;
       active_q <= shadow_q;
+    end
+  end
+
+  // Readback of the active set
+  // Software reads the taps that form the symbols, so a set read between two equal
+  // TAP_UPDATES counts is one whole set. Places from NUM_TAPS to 31 read zero.
+  always_comb begin
+    read_i = '0;
+    read_q = '0;
+    for (int t = 0; t < NUM_TAPS; t++) begin
+      if (read_index == 5'(t)) begin
+        read_i = active_i[t];
+        read_q = active_q[t];
+      end
     end
   end
 

@@ -17,6 +17,7 @@ module eq_solver #(
   input  logic [15:0] lambda,
   input  logic [3:0]  step,
   input  logic        cancel,
+  input  logic        tap_loop_busy,
 
   output logic        accumulator_read_valid,
   output logic [7:0]  accumulator_read_bin,
@@ -110,6 +111,7 @@ module eq_solver #(
   localparam logic [5:0] CANCEL_DRAIN   = 6'd29;
   localparam logic [5:0] TAP_READ       = 6'd30;
   localparam logic [5:0] TAP_SEND       = 6'd31;
+  localparam logic [5:0] TAP_WAIT       = 6'd32;
 
   logic [5:0]  state;
   logic [7:0]  bin;
@@ -778,9 +780,7 @@ module eq_solver #(
             if (transform_empty) begin
               if (stage == 3'd7) begin
                 butterfly_request <= 1'b0;
-                tap_count <= 5'd0;
-                pair <= 7'd0;
-                state <= TAP_READ;
+                state <= TAP_WAIT;
               end else begin
                 stage <= stage + 3'd1;
                 state <= FFT_READ;
@@ -792,6 +792,17 @@ module eq_solver #(
               butterfly_request <= 1'b0;
               busy <= 1'b0;
               state <= IDLE;
+            end
+          end
+
+          // The targets wait until the previous set has been swapped into the
+          // FIR, since loading them rewrites its shadow taps. The wait can be
+          // cancelled, as no target has left yet.
+          TAP_WAIT: begin
+            if (!tap_loop_busy) begin
+              tap_count <= 5'd0;
+              pair <= 7'd0;
+              state <= TAP_READ;
             end
           end
 

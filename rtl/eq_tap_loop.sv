@@ -1,6 +1,6 @@
 // Tap loop. Each target from the solver moves its tap by (target - tap) >>> step, the new
 // tap is stored here and loaded into the FIR's shadow set in the same cycle, and after the
-// last tap the FIR is asked to swap the set in. The stored taps are also the readback.
+// last tap the FIR is asked to swap the set in.
 module eq_tap_loop #(
   parameter int NUM_TAPS = 16
 ) (
@@ -18,17 +18,14 @@ module eq_tap_loop #(
   output logic        swap_request,
   input  logic        swap_done,
   output logic        busy,
-  output logic        update_done,
-  input  logic [4:0]  read_index,
-  output logic [15:0] read_i,
-  output logic [15:0] read_q
+  output logic        update_done
 );
 
   localparam int CENTRE = NUM_TAPS / 2;
 
   // Stored taps
-  // Places from NUM_TAPS to 31 are constant zero, so both read ports are plain
-  // multiplexers over 32 entries and read zero there.
+  // Places from NUM_TAPS to 31 are constant zero, so the read port is a plain
+  // multiplexer over 32 entries and reads zero there.
   logic [31:0][15:0] tap_i;
   logic [31:0][15:0] tap_q;
 
@@ -55,9 +52,6 @@ module eq_tap_loop #(
       assign tap_q[t] = '0;
     end
   end
-
-  assign read_i = tap_i[read_index];
-  assign read_q = tap_q[read_index];
 
   // Difference to the target
   logic        difference_valid;

@@ -341,6 +341,9 @@ module rumilly_eq #(
     .load_q      (load_q),
     .swap_request(swap_request),
     .swap_done   (swap_done),
+    .read_index  (tap_index),
+    .read_i      (tap_i),
+    .read_q      (tap_q),
     .sym_valid   (sym_valid),
     .sym_i       (sym_i),
     .sym_q       (sym_q)
@@ -364,10 +367,7 @@ module rumilly_eq #(
     .swap_request(swap_request),
     .swap_done   (swap_done),
     .busy        (tap_loop_busy),
-    .update_done (tap_update_done),
-    .read_index  (tap_index),
-    .read_i      (tap_i),
-    .read_q      (tap_q)
+    .update_done (tap_update_done)
   );
 
   // Capture
@@ -582,6 +582,7 @@ module rumilly_eq #(
     .lambda                     (solver_lambda),
     .step                       (solver_step),
     .cancel                     (cancel),
+    .tap_loop_busy              (tap_loop_busy),
     .accumulator_read_valid     (accumulator_read_valid),
     .accumulator_read_bin       (accumulator_read_bin),
     .accumulator_read_data_valid(accumulator_read_data_valid),

@@ -1113,11 +1113,12 @@ module rumilly_eq_tb;
     // The unit level's allowance of 41 LSB grows with the gain of 8.
     check_taps("flat taps at 1/8 of the unit level with lambda 0", 8.0 * 41.0);
 
-    // No signal at all, with whole windows of known symbols. The stream starts after ENABLE,
-    // so that the first window opens at the start of a run.
+    // No signal at all, with whole windows of known symbols. The stream starts once the core
+    // holds ENABLE, which HALTED low shows, so that the first window opens at the start of a run.
     disable_and_halt();
     stream_idle();
     configure(0, 2, DEFAULT_LAMBDA, 1'b1);
+    wait_status(HALTED, 32'h0, 20000.0, "HALTED low after ENABLE set");
     stream_runs(RUN_SPACING, 128, 1'b1);
     wait_tap_updates(updates + 1, 1.0e6, updates);
     read_taps(updates);

@@ -8,7 +8,7 @@
    input  logic [4:0]  target_index,
    input  logic [15:0] target_i,
    input  logic [15:0] target_q,
-@@ -121,7 +122,8 @@
+@@ -115,7 +116,8 @@
        busy <= 1'b0;
        update_done <= 1'b0;
      end else begin
@@ -20,30 +20,38 @@
          swap_waiting <= 1'b1;
 --- a/rtl/rumilly_eq.sv
 +++ b/rtl/rumilly_eq.sv
-@@ -81,6 +81,8 @@
+@@ -81,6 +81,9 @@
    logic        swap_done;
    logic        tap_loop_busy;
    logic        tap_update_done;
 +  logic        solution_discard;
++  logic        targets_begun;
 +  logic        tap_target_valid;
  
    // Solver targets
    logic        target_valid;
-@@ -348,13 +350,30 @@
+@@ -351,13 +354,37 @@
      .sym_q       (sym_q)
    );
  
 +  // Solution discard
 +  // A solution built while the overflow flag is or was set must not reach the
-+  // taps, even if software clears the flag during the solve. The flop takes
-+  // the flag from the solver's start until that solve's first target makes
-+  // the tap loop busy, and holds until the next start.
++  // taps, even if software clears the flag during the solve. The discard flop
++  // takes the flag in every cycle from the solver's start until that solve's
++  // first target and holds until the next start. A solve may wait for the
++  // previous swap with the tap loop busy, so a flop of its own marks that the
++  // solve's targets have begun.
 +  always_ff @(posedge clk_core or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      solution_discard <= 1'b0;
++      targets_begun <= 1'b0;
 +    end else begin
-+      solution_discard <= (solution_discard && !solver_start)
-+                          || (status_overflow && !target_valid && !tap_loop_busy);
++      targets_begun <= (targets_begun || target_valid) && !solver_start;
++      if (solver_start) begin
++        solution_discard <= status_overflow;
++      end else if (status_overflow && !target_valid && !targets_begun) begin
++        solution_discard <= 1'b1;
++      end
 +    end
 +  end
 +
