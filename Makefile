@@ -289,8 +289,17 @@ signoff-A: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb
 	$(MAKE) own-checks > build/own-checks-A.log 2>&1 || status=1; \
 	echo $$status > build/signoff-A.status
 
+# Revision B's frozen exceptions are committed from the run of record. An ECO
+# whose own list differs changed cells that no exception names, so the level
+# is not judged.
 signoff-B: $(ECO_RESULTS)/6_final.gds
 	status=0; \
+	grep -v '^#' signoff/rumilly_eq_eco.frozen.toml > build/frozen-committed.toml; \
+	grep -v '^#' $(ECO_REPORTS_DIR)/frozen_exceptions.toml > build/frozen-eco.toml || status=1; \
+	if [ $$status != 0 ] || ! diff build/frozen-committed.toml build/frozen-eco.toml > build/signoff-B.log 2>&1; then \
+	  echo "the ECO's frozen exceptions differ from signoff/rumilly_eq_eco.frozen.toml" >> build/signoff-B.log; \
+	  echo 1 > build/signoff-B.status; exit 0; \
+	fi; \
 	signoff run signoff/rumilly_eq_eco.toml -j $(SIGNOFF_THREADS) -D variant=$(FLOW_VARIANT) --record > build/signoff-B.log 2>&1 || status=1; \
 	$(MAKE) own-checks-eco > build/own-checks-B.log 2>&1 || status=1; \
 	echo $$status > build/signoff-B.status

@@ -124,6 +124,7 @@ if { ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) } {
 # Final checks
 record_line [format "after: %s" [timing_figures]]
 record_line [placement_changes $before_places]
+record_line [write_frozen_exceptions $before_places $::env(REPORTS_DIR)/frozen_exceptions.toml]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt]
 set violations [drc_count $::env(REPORTS_DIR)/6_eco_drc.rpt]
 record_line "antenna nets $antennas, router DRC violations $violations"

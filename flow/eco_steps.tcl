@@ -189,6 +189,39 @@ proc placement_changes { before } {
     [expr { [llength $added] + [llength $moved] }]]
 }
 
+# Exceptions to revision B's frozen clock tree and placement: the new flops,
+# which join existing clock leaves as sinks, and the cells that the patch
+# removes. Anything else that the ECO changed in the tree or moved stays for
+# the sign-off command to find. A removed clock cell or macro stops the ECO,
+# since no exception may cover one.
+proc write_frozen_exceptions { before path } {
+  lassign [compare_places $before] added removed resized moved
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach name $added {
+    if { [regexp {^sg13g2_s?df} [[[$block findInst $name] getMaster] getName]] } {
+      lappend sinks $name
+    }
+  }
+  foreach name $removed {
+    set master [lindex [dict get $before $name] 2]
+    if { [regexp {^(sg13g2_s?lgcp|RM_)} $master] || [regexp {^(clkbuf|clkload|leaf_)} $name] } {
+      error "the ECO removed $name ($master), which no exception may cover"
+    }
+  }
+  set file [open $path w]
+  puts $file "# Written by flow/eco.tcl from the ECO's own cell comparison."
+  puts $file "\[frozen\]"
+  puts $file "reason = \"The [llength $sinks] flops that the ECO adds join existing clock leaves as new sinks, and the [llength $removed] cells that it removes are the logic that the patch replaces.\""
+  puts $file "except = \["
+  foreach name [concat [lsort $sinks] [lsort $removed]] {
+    puts $file "  \"[string map {\\ {}} $name]\","
+  }
+  puts $file "\]"
+  close $file
+  return [format "frozen exceptions: %d new clock sinks, %d removed cells" [llength $sinks] [llength $removed]]
+}
+
 proc repair_changes { before } {
   lassign [compare_places $before] added removed resized moved
   return [format "%d cells added, %d removed, %d resized" [llength $added] [llength $removed] [llength $resized]]

@@ -1,6 +1,6 @@
 # Revision C: the discard change in metal and via layers alone, on revision
-# B's routed database. One island of spares beside the tap loop takes the new
-# flop and gates, spare buffers of the islands on the way carry the distant
+# B's routed database. One island of spares beside the tap loop takes the two
+# new flops and the gates, spare buffers of the islands on the way carry the distant
 # signals to it, and only the nets whose pins changed are routed again. No
 # cell is added, removed, moved or resized. METAL_INPUT names the input.
 
@@ -205,7 +205,8 @@ proc deliver { source name x y } {
     set buffer NULL
     set buffer_error 1e9
     foreach inst [[ord::get_db_block] getInsts] {
-      if { ![is_spare $inst] || ![string match *_buf_* [$inst getName]] || [spare_in_use $inst] } {
+      if { ![is_spare $inst] || ![string match *_buf_* [$inst getName]] || [spare_in_use $inst]
+           || [spare_island_of $inst] == $::logic_island } {
         continue
       }
       lassign [location_of $inst] bx by
@@ -241,7 +242,6 @@ global_route -start_incremental
 set overflow [[[flop_named u_accum.overflow*] findITerm Q] getNet]
 set solver_start [[[flop_named u_sched.solver_start*] findITerm Q] getNet]
 set target_valid [[[flop_named u_solver.target_valid*] findITerm Q] getNet]
-set tap_loop_busy [[[flop_named u_tap_loop.busy*] findITerm Q] getNet]
 set tap_sinks [unit_sinks $target_valid u_tap_loop]
 record_line "target_valid sinks in the tap loop: [llength $tap_sinks]"
 
@@ -257,62 +257,105 @@ foreach candidate [spare_flops] {
   }
 }
 set island [spare_island_of $flop]
+# The island's own buffer fans out the start strobe, so no delivery takes it.
+set ::logic_island $island
 lassign [location_of $flop] island_x island_y
 record_line [format "island %d, discard flop %s at %.0f, %.0f, %.0f um from the tap loop" \
   $island [$flop getName] $island_x $island_y $nearest]
+set begun_flop NULL
+foreach candidate [spare_flops] {
+  if { $candidate != $flop && [spare_island_of $candidate] == $island && ![spare_in_use $candidate] } {
+    set begun_flop $candidate
+  }
+}
+if { $begun_flop == "NULL" } {
+  error "island $island has no second free flop"
+}
+record_line "targets-begun flop [$begun_flop getName]"
+set start_buffer [spare_cell $island buf_0]
+set start_inverter [spare_cell $island inv_0]
 set window_gate [spare_cell $island nor2_0]
-set set_gate [spare_cell $island nand2_0]
-set discard_inverter [spare_cell $island inv_0]
-set next_gate [spare_cell $island oai21_0]
+set begun_gate [spare_cell $island aoi21_0]
+set set_gate [spare_cell $island oai21_0]
+set hold_gate [spare_cell $island nand2_0]
+set next_gate [spare_cell $island nand2_1]
 set valid_mux [spare_cell $island mux2_0]
 set swap_inverter [spare_cell $island inv_1]
 set swap_gate [spare_cell $island nor2_1]
 
+# Start strobe
+# Three gates take the start strobe, so it arrives at the island's buffer and
+# fans out there instead of loading a net of the schedule's tree.
+record_line "start strobe"
+set start [new_net solver_start_island]
+set start_n [new_net solver_start_island_n]
+attach $start_buffer A [deliver $solver_start solver_start_metal $island_x $island_y]
+attach $start_buffer X $start
+attach $start_inverter A $start
+attach $start_inverter Y $start_n
+
+# Targets-begun register
+# window = ~(target_valid | begun), and next begun = ~(window | start), an
+# AOI21 with both AND inputs on the window.
+record_line "targets-begun register"
+set target_valid_here [deliver $target_valid target_valid_metal $island_x $island_y]
+set begun [new_net targets_begun]
+set window [new_net discard_window]
+set begun_next [new_net targets_begun_next]
+attach $begun_flop Q $begun
+attach $window_gate A $target_valid_here
+attach $window_gate B $begun
+attach $window_gate Y $window
+attach $begun_gate A1 $window
+attach $begun_gate A2 $window
+attach $begun_gate B1 $start
+attach $begun_gate Y $begun_next
+attach $begun_flop D $begun_next
+
 # Discard register
-# next = (discard & ~start) | (overflow & ~(target_valid | busy)), as an
-# OAI21 of ~discard, start and the NAND2 of overflow and the NOR2 window.
+# next = (overflow & (start | window)) | (discard & ~start), as the NAND2 of
+# an OAI21 for the first term and a NAND2 of discard and ~start.
 record_line "discard register"
 set discard [new_net solution_discard]
-set discard_n [new_net solution_discard_n]
-set window [new_net discard_window]
 set set_n [new_net discard_set_n]
+set hold_n [new_net discard_hold_n]
 set next [new_net discard_next]
 attach $flop Q $discard
-attach $discard_inverter A $discard
-attach $discard_inverter Y $discard_n
-set target_valid_here [deliver $target_valid target_valid_metal $island_x $island_y]
-attach $window_gate A $target_valid_here
-attach $window_gate B [deliver $tap_loop_busy tap_loop_busy_metal $island_x $island_y]
-attach $window_gate Y $window
-attach $set_gate A [deliver $overflow overflow_metal $island_x $island_y]
-attach $set_gate B $window
+attach $set_gate A1 $start
+attach $set_gate A2 $window
+attach $set_gate B1 [deliver $overflow overflow_metal $island_x $island_y]
 attach $set_gate Y $set_n
-attach $next_gate A1 $discard_n
-attach $next_gate A2 [deliver $solver_start solver_start_metal $island_x $island_y]
-attach $next_gate B1 $set_n
+attach $hold_gate A $discard
+attach $hold_gate B $start_n
+attach $hold_gate Y $hold_n
+attach $next_gate A $set_n
+attach $next_gate B $hold_n
 attach $next_gate Y $next
 attach $flop D $next
 
 # Clock, scan enable and reset from the nearest nets with a slot
-foreach {pin kind} {CLK clock SCE scan_enable RESET_B reset} {
-  set open_nets {}
-  foreach net [spare_feed_nets $kind] {
-    if { [net_loads $net] < 8 } {
-      lappend open_nets $net
+foreach register [list $flop $begun_flop] {
+  foreach {pin kind} {CLK clock SCE scan_enable RESET_B reset} {
+    set open_nets {}
+    foreach net [spare_feed_nets $kind] {
+      if { [net_loads $net] < 8 } {
+        lappend open_nets $net
+      }
     }
+    lassign [nearest_feed_net $register $open_nets] net distance
+    if { $net == "NULL" } {
+      error "no $kind net with a free slot beside [$register getName]"
+    }
+    record_line [format "%s of %s from %s, %.1f um away, %d loads before" $kind [$register getName] \
+      [$net getName] $distance [net_loads $net]]
+    attach $register $pin $net
   }
-  lassign [nearest_feed_net $flop $open_nets] net distance
-  if { $net == "NULL" } {
-    error "no $kind net with a free slot beside [$flop getName]"
-  }
-  record_line [format "%s from %s, %.1f um away, %d loads before" $kind [$net getName] $distance [net_loads $net]]
-  attach $flop $pin $net
 }
 
 # Scan chain
-# The flop goes into the chain link nearest it on clk_core: the next flop's
-# scan input moves to the discard flop's output, and the discard flop's scan
-# input takes the net it left.
+# The two flops go into the chain link nearest them on clk_core: the discard
+# flop's scan input takes the link's net, the targets-begun flop follows it,
+# and the link's flop takes the targets-begun flop's output.
 set link NULL
 set link_distance 1e9
 foreach inst [$block getInsts] {
@@ -349,7 +392,8 @@ if { $link == "NULL" } {
 set link_net [[$link findITerm SCD] getNet]
 record_line [format "scan link into %s from net %s, %.0f um" [$link getName] [$link_net getName] $link_distance]
 attach $flop SCD $link_net
-attach $link SCD $discard
+attach $begun_flop SCD $discard
+attach $link SCD $begun
 
 # Gated target strobe
 record_line "gated target strobe"
@@ -390,7 +434,7 @@ detailed_route {*}$route_args
 write_db $work/routed.odb
 extract after $work/routed.odb
 record_line [format "after: %s" [timing_figures]]
-foreach pin [list "[$flop getName]/D" "[$flop getName]/SCD"] {
+foreach pin [list "[$flop getName]/D" "[$flop getName]/SCD" "[$begun_flop getName]/D" "[$begun_flop getName]/SCD"] {
   record_line [format "%s setup %s ns, hold %s ns" $pin [worst_slack_of $pin max] [worst_slack_of $pin min]]
 }
 

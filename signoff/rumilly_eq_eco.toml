@@ -1,4 +1,4 @@
-include = "signoff/rumilly_eq.limits.toml"
+include = ["signoff/rumilly_eq.limits.toml", "signoff/rumilly_eq_eco.frozen.toml"]
 design = "eco/design.json"
 # 65,000 cells and twelve SRAMs, flat: every tool gets three times its usual time.
 patience = 3
@@ -14,13 +14,13 @@ synth = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/rumilly_eq/eco/6_final.gds"
 
-# Pins, their order and the outline stay as revision A routed them, and so do the
-# TopMetal1 straps of the grid, the only wires on that layer. Cells may be added and
-# moved, and the new flops join existing clock leaves, so placement, the netlist and
-# the clock tree are not kept.
+# Pins, their order, the outline, the clock tree and the placement stay as revision
+# A routed them, and so do the TopMetal1 straps of the grid, the only wires on that
+# layer. The exceptions, the ECO's new clock sinks and the cells that its patch
+# removes, are in the included file that the ECO writes.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/rumilly_eq/$variant/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1"]
 
 # At most 400 cells added or moved by the ECO (specification, ECO)
