@@ -2,8 +2,8 @@ Rumilly-EQ interface specification
 ==================================
 
 This is what the block's neighbours and software see. The design itself is
-described in the design plan (doc/plan.rst). Every time below is in cycles of
-the clock named, and every rule is one the testbench checks.
+described in the design plan. Every time below is in cycles of the clock
+named, and every rule is one the testbench checks.
 
 Ports
 -----
@@ -54,7 +54,7 @@ Ports
    * - pclk
      - in
      -
-     - APB clock, 50 MHz, asynchronous to clk_core
+     - APB clock, 35 to 50 MHz, asynchronous to clk_core
    * - presetn
      - in
      - async
@@ -92,10 +92,11 @@ sample of each symbol's pair and must alternate on valid samples.
 smp_known and smp_ref are read only on samples with smp_sym high.
 
 A symbol leaves on sym_valid for each symbol whose completing sample has
-arrived (see the design plan's FIR section). With an unbroken stream this is
-one symbol every two cycles, 68.75 Msym/s at 137.5 MHz. The latency from the
-completing sample at the input pins to the symbol at the output pins is 6
-cycles, within the limit of 10.
+arrived (see the design plan's FIR section). After a core reset, only symbols
+whose smp_sym sample was taken after the reset are formed. With an unbroken
+stream this is one symbol every two cycles, 68.75 Msym/s at 137.5 MHz. The
+latency from the completing sample at the input pins to the symbol at the
+output pins is 6 cycles, within the limit of 10.
 
 Windows are taken from the known runs (see the design plan's Capture
 section). While no solve is running, a window holds the shared butterfly for
@@ -106,11 +107,16 @@ find both capture buffers full and are then dropped and counted.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses. Fields not listed read zero
-and ignore writes. pstrb selects the bytes written. The configuration
-registers live on pclk and answer in one cycle with no wait state. The status
-registers, counters and taps are core-backed: they are fetched from clk_core
-on a handshake, so they answer after a few wait states.
+Registers are 32 bits wide, at word addresses. Fields not listed read zero and
+ignore writes. pstrb selects the bytes written. The configuration registers
+and INFO live on pclk and answer with no wait state, INFO also while the core
+is in reset. The status registers, counters and taps are core-backed. They are
+fetched from clk_core over a handshake with two synchronizers each way, so
+they answer after 5 to 9 wait states at the rated clocks. In simulation, where
+no synchronizer resolves late, the figure is 5, or 6 when the access follows
+another core-backed transfer at once and pclk runs above 46 MHz. The core
+holds a written configuration value within 11 pclk cycles after the write
+completes, also when the write lands while the core is pulling a copy.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +149,12 @@ on a handshake, so they answer after a few wait states.
    * - 0x010
      - STATUS
      - read, core-backed (revision B: read/write, core-backed)
-     - [0] HALTED, [1] SOLVER_BUSY, [2] WINDOW_PENDING, [8] OVERFLOW
-       (revision B, write 1 to clear, see Revision B; reads 0 in revision A)
+     - * [0] HALTED
+       * [1] SOLVER_BUSY
+       * [2] WINDOW_PENDING, a captured window waits for the butterfly or is
+         on it
+       * [8] OVERFLOW (revision B, write 1 to clear, see Revision B; reads 0
+         in revision A)
      - 0x1
    * - 0x014
      - WINDOWS_ARRIVED
@@ -179,14 +189,18 @@ on a handshake, so they answer after a few wait states.
    * - 0x100 + 4i
      - TAP[i]
      - read, core-backed
-     - [15:0] tap i real part, [31:16] imaginary part, i = 0 to NUM_TAPS-1
+     - [15:0] tap i real part, [31:16] imaginary part, i = 0 to NUM_TAPS-1,
+       from the FIR's active taps, the set that forms the symbols
      - unit impulse at i = NUM_TAPS/2
 
 The counters are cleared by the core reset and wrap at 16 bits. A write to
-EPOCH_LEN stores the value clamped to 1 to 1024. STATUS.HALTED is high when
-ENABLE is low, as seen by the core, and no capture, transform, solve or tap
-update is in progress. From the read that returns HALTED high until ENABLE is
-set again, the taps do not change.
+EPOCH_LEN takes field [10:0] of the word that pstrb merges and clamps it to
+the range 1 to 1024, so 0 stores 1 and 2047 stores 1024. Bits 31:11 ignore the
+write. A read of the whole tap set between two equal TAP_UPDATES counts
+returns one set. STATUS.HALTED is high when ENABLE is low, as seen by the
+core, and no capture, transform, solve or tap update is in progress. From the
+read that returns HALTED high until ENABLE is set again, the taps do not
+change.
 
 An access ends with PSLVERR high, and changes nothing, when paddr[1:0] is not
 zero, when the address is not in the map, when a read-only register is
@@ -230,10 +244,10 @@ reset pin rises, counted from the first rising edge that sees the pin high.
 The core ignores the sample bus up to the 18th rising edge of clk_core (2 for
 the synchronizer and 16 for the stretch) and takes the sample present at the
 19th, so the delay line restarts from that sample. The APB side holds pready
-low up to the 6th rising edge of pclk (2 and 4), and a transfer already
-waiting then completes at the 7th if its register answers without wait
-states. In silicon a release close to a clock edge can add one edge, because
-the synchronizer then resolves a cycle later.
+low up to the 6th rising edge of pclk (2 and 4). For a transfer already
+waiting on a register without wait states, pready rises at the 7th edge, so
+the transfer completes at the 8th. In silicon a release close to a clock edge
+can add one edge, because the synchronizer then resolves a cycle later.
 
 Where requests meet
 -------------------
@@ -245,7 +259,7 @@ Where requests meet
      - Outcome
    * - a register write while the core pulls a copy
      - the write sets the due flag again, so the core pulls once more and
-       holds the new value within a few pclk cycles
+       holds the new value within the bound given in Registers
    * - tap readback across a swap
      - each read returns one tap of either the old or the new set; reading
        the whole set needs HALTED high, or TAP_UPDATES equal before and after
@@ -255,7 +269,11 @@ Where requests meet
    * - ENABLE set
      - a fresh epoch starts with the next window
    * - EPOCH_LEN written mid-epoch
-     - the window in its pass completes, then a new epoch starts
+     - the window in its cross-spectrum pass completes, then a new epoch
+       starts. A window whose cross-spectrum pass has begun is discarded with
+       the open epoch, and an epoch that closed before the write is solved as
+       usual. The cross-spectrum pass is the last part of a window's time on
+       the butterfly, after its two transforms
    * - a window arrives with both capture buffers full
      - it is dropped and counted, and no window opens until the next known run
    * - an epoch closes while the solver is busy
@@ -304,14 +322,14 @@ side. It rises one clk_core cycle after the edge that registers a saturated
 sum for its write, and every STATUS read fetched after that returns it high.
 Reads leave it unchanged.
 
-A write to STATUS with pstrb[1] and pwdata[8] high clears OVERFLOW. Every other
-bit of the write is ignored, and a write without both leaves the flag as it
-is. A write to STATUS is core-backed: it completes after a few wait states,
-once the clear has reached the core, so a read that follows returns the
-cleared flag unless a later saturation has set it again. While the core is in
-reset, a write to STATUS ends with PSLVERR and changes nothing, like a
-core-backed read. The flag belongs to the core, like the counters, so
-rst_core_n alone clears it and presetn alone leaves it set.
+A write to STATUS with pstrb[1] and pwdata[8] high clears OVERFLOW. Every
+other bit of the write is ignored, and a write without both leaves the flag as
+it is. A write to STATUS is core-backed. It completes after the wait states of
+a core-backed read (see Registers), once the clear has reached the core, so a
+read that follows returns the cleared flag unless a later saturation has set
+it again. While the core is in reset, a write to STATUS ends with PSLVERR and
+changes nothing, like a core-backed read. The flag belongs to the core, like
+the counters, so rst_core_n alone clears it and presetn alone leaves it set.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +371,8 @@ Revision C takes one change on top of revision B, so that a saturated epoch's
 solution never reaches the taps, even when software clears OVERFLOW during its
 solve. A solve is discarded whole when OVERFLOW, as the core holds it, is high
 in any clk_core cycle from the solver's start to the cycle before that solve's
-first target, which comes 13,100 to 15,900 cycles (95 to 116 us) after the
-start. A discarded solve moves no tap. Ports, addresses, every register field
+first target. The design plan's Solver section gives when the first target
+comes. A discarded solve moves no tap. Ports, addresses, every register field
 and the PSLVERR rules are as in revision B, and no register bit shows the
 discard.
 
@@ -384,9 +402,9 @@ clearing OVERFLOW during that time does not let it through. A sum that
 saturates in the last window of an epoch sets OVERFLOW about 500 cycles
 before the solver starts on that epoch. To have that solve discarded,
 software clears OVERFLOW only after a STATUS read has returned SOLVER_BUSY
-and OVERFLOW both high. If the previous solve's swap is still waiting when a
-solve starts, which happens only while the sample stream stops, the flag is
-taken for the new solve only once that swap has been made.
+and OVERFLOW both high. The flag is taken from the start also when the
+previous solve's swap still waits, which happens only while the sample stream
+stops. The new solve's targets then follow once that swap has been made.
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,7 @@ macros. The architecture planned about 32,000 standard cells, and at
 NUM_TAPS = 12 the design has about 53,000 logic cells, 66,300 placed cells
 in all with the spare cells in (the Size section gives the placed counts of
 the first pass). This document is the specification.
-What is seen at the ports and registers is in the interface specification
-(doc/interface.rst).
+What is seen at the ports and registers is in the interface specification.
 
 Data flow
 ---------
@@ -42,7 +41,7 @@ Units
      - Memories
    * - eq_fir
      - delay line, active and shadow taps, complex multipliers, adder tree,
-       rounding to 12 bits
+       rounding to 12 bits, tap readback
      - none
    * - eq_tap_loop
      - tap state, step update, shadow load, swap request
@@ -163,19 +162,27 @@ cycles are not spent on delay flops.
 
 The FIR keeps shadow taps, loaded one tap a cycle by the tap loop. On a swap
 request the active taps are replaced by the shadow set at the first symbol
-boundary, so every symbol is formed from one set only.
+boundary, so every symbol is formed from one set only. The shadow taps are
+never loaded while a swap waits, because the solver holds its targets until
+the tap loop is idle (see Solver). The active taps are also what the TAP[i]
+registers read.
 
 Capture
 -------
 
-A window opens on a known run's first symbol: a sample with smp_sym and
-smp_known high whose previous smp_sym sample had smp_known low (or was the
-first since reset or since adaptation was enabled). If adaptation is enabled,
-no window is filling and a capture buffer is free, the window opens and
-counts as accepted. If both buffers are full, the window counts as dropped
-and no window opens until the next run starts. Every window that finds
-adaptation enabled and no window filling counts as arrived, so arrived equals
-accepted plus dropped.
+A window opens on a known run's first symbol, a sample with smp_sym and
+smp_known high whose previous smp_sym sample had smp_known low. Capture keeps
+that previous smp_known in a flag. The core reset clears the flag, and it is
+held low while ENABLE is low and while the schedule's flush is high, which
+includes the cycle after ENABLE rises. No window arrives in that cycle either.
+A known run in progress when adaptation is enabled, or after a core reset,
+therefore opens its window at the first smp_sym sample taken with adaptation
+enabled, the first after flush has fallen. If adaptation is enabled, no window
+is filling and a capture buffer is free, the window opens and counts as
+accepted. If both buffers are full, the window counts as dropped and no window
+opens until the next run starts. Every window that finds adaptation enabled
+and no window filling counts as arrived, so arrived equals accepted plus
+dropped.
 
 The window holds that sample and the next 255 valid samples. Each word holds
 the received sample and the reference point, which is x where smp_sym and
@@ -262,23 +269,60 @@ R(k) = 1 + cos(π(f − 0.475)/0.05) with f = k/128 in units of the symbol rate
 only where R(k) ≥ 1, bins 0 to 64 and 192 to 255, with w(k) taken from a
 table of 2/R(k) in unsigned 2.14 format. In every other bin, and in any bin
 with P = 0, it sets G* = 1/(1 + λ), so a flat transponder gives a unit
-impulse.
+impulse. A bin with P not zero and C = 0 gets G* = 0, also with λ = 0.
 
 G* is the conjugate of G, so one forward FFT gives the inverse transform:
 the taps are e = conj(FFT(G*)/256). The solver writes G*(k) at position
 bitrev8(k) of sol_g, clamped to ±2^22 per part, then runs the eight stages
 of the transform out of place between sol_g and sol_h (stage 0 reads sol_g
 and writes sol_h, and so on, so the result lands in sol_g in natural order),
-one butterfly every two cycles because both memories are single-port. It then
-reads positions (i − c) mod 256 for i = 0 to ``NUM_TAPS - 1`` and sends the
+one butterfly every two cycles because both memories are single-port, and
+then releases the butterfly. The targets rewrite the FIR's shadow taps, so
+the solver holds them while the tap loop is busy, until the previous set has
+been swapped into the FIR (state TAP_WAIT). This wait can be cancelled like
+the rest of the solve, since no target has left. The solver then reads
+positions (i − c) mod 256 for i = 0 to ``NUM_TAPS - 1`` and sends the
 targets ``target_i = sat16((e_re + 16) >>> 5)`` and
-``target_q = sat16((16 − e_im) >>> 5)`` to the tap loop, one a cycle.
+``target_q = sat16((16 − e_im) >>> 5)`` to the tap loop, one a cycle. Once
+the first target has left, the rest always follow.
 
 The per-bin arithmetic is specified by its precision: each part of G* is
 within 2^-14 of the exactly computed value, or within 2^-14 of it relative to
-``|G*|``, whichever is larger, before clamping. The per-bin pass uses two
-reciprocals a bin and takes about 11,000 cycles, and the inverse FFT about
-2,150.
+``|G*|``, whichever is larger, before clamping.
+
+The per-bin pass runs on one serial multiplier, whose product is valid 5
+cycles after its issue and which takes a new one every third cycle, and one
+restoring divider of 18 steps, one a cycle. It first forms the unit response
+1/(1 + λ) and then takes each bin in turn. Only a bin where the solver
+divides costs much, because it needs two reciprocals and seven products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - unit response, once, with the start cycle
+     - 44
+   * - bin 0 to 64 or 192 to 255, P and C not zero
+     - 80
+   * - bin 0 to 64 or 192 to 255, P or C zero
+     - 5
+   * - bin 65 to 191
+     - 1
+
+The pass therefore takes 816 cycles when no bin divides and 10,491 when all
+129 bins divide, as they do for known symbols through the raised-cosine pulse.
+The saturation example of the interface specification (section Revision B)
+divides in bin 0 alone and takes 891. The inverse FFT starts 3 cycles after
+the per-bin pass when the butterfly is free, and up to one window later when a
+window holds it (see Schedule and rates). Each of its eight stages issues 128
+butterflies, one every two cycles, and drains in 9 cycles, 265 cycles a stage.
+The first target leaves 5 cycles after the last stage has drained, 1 in
+TAP_WAIT and 4 to read sol_g, and the others follow one a cycle. The first
+target therefore comes 2,944 to 12,619 cycles after the start when the
+butterfly is free, and at most about 15,400 when a window holds it, 21 to 112
+us depending on the data. It comes later only while the previous swap waits,
+which happens only when the sample stream stops.
 
 Tap loop
 --------
@@ -287,8 +331,11 @@ For each tap in order, the tap loop computes
 ``tap_new = tap + ((target − tap) >>> STEP)`` with a 17-bit difference and an
 arithmetic shift, stores it, and loads it into the FIR's shadow taps in the
 same cycle. After the last tap it requests a swap and waits for the FIR to
-make it. An update that has started always completes, so the taps never hold a
-partial set.
+make it, and it is busy from the first target until then. The solver sends a
+solve's targets only while the tap loop is idle, so a second update never
+rewrites the shadow taps behind a waiting swap, and each solve's set reaches
+the FIR whole and is counted in TAP_UPDATES. An update that has started always
+completes, so the taps never hold a partial set.
 
 Schedule and rates
 ------------------
@@ -303,23 +350,27 @@ Schedule and rates
    * - one window on the butterfly (FFT rx, FFT ref, cross-spectrum)
      - about 2,750
    * - solver per-bin pass
-     - about 11,000
+     - see Solver
    * - inverse FFT on the butterfly, one butterfly every 2 cycles
-     - about 2,150
+     - see Solver
 
 The butterfly is held by one user for a whole job (one window, or one
 inverse FFT). When it is released and both the transform and the solver
 wait, the solver is served first, so a solve is never delayed by more than
-one window. Capture fills a window in 256 cycles, far faster than it is
-transformed, so a window that finds both buffers full is dropped and counted.
+one window. The solver releases the butterfly at the end of its inverse FFT,
+before it hands its targets to the tap loop, so a solve that waits for the
+previous swap never holds the butterfly. Capture fills a window in 256
+cycles, far faster than it is transformed, so a window that finds both
+buffers full is dropped and counted.
 
 An epoch closes when its window count reaches EPOCH_LEN at the end of a
 window's cross-spectrum pass. If the solver is idle, the banks swap and the
 solver starts on the closed bank. Otherwise the open epoch keeps
 accumulating, each further window is counted as an extension, and the epoch
-closes at the end of the first window pass that finds the solver idle. STEP
-and λ are taken when an epoch's first window starts its pass, and they go
-with that epoch to the solver and the tap loop.
+closes at the end of the first cross-spectrum pass that finds the solver
+idle. STEP and λ are taken when an epoch's first window starts its
+cross-spectrum pass, and they go with that epoch to the solver and the tap
+loop.
 
 Clearing ENABLE acts at once. The Rumilly-EQ architecture (section Schedule
 and rates) says at the next window boundary, and this is the earliest one.
@@ -330,8 +381,10 @@ cancelled. A tap update that has started completes, and one that has not
 started never does. STATUS.HALTED then rises, and from that point the taps
 do not change until ENABLE is set again. Setting ENABLE starts a fresh epoch.
 A write to EPOCH_LEN, and a fresh copy after an APB reset, restart the open
-epoch: the window in its pass completes, and the next window to start its
-pass is the first of a new epoch.
+epoch. The window in its cross-spectrum pass completes, and the next window
+to start its cross-spectrum pass is the first of a new epoch. A window whose
+cross-spectrum pass has begun is discarded with the open epoch, and an epoch
+that closed before the write is solved as usual.
 
 Floorplan
 ---------
@@ -559,9 +612,7 @@ seven cycles (read, DOUT flop, three butterfly stages, write), so one
 transform takes about 8 x 135 = 1,080 cycles. A window takes two transforms
 and a cross-spectrum pass of 512 cycles, about 2,750 cycles. Known runs
 arrive every 2,952 cycles with pilots, so the butterfly is about 93% busy
-with windows. The inverse FFT issues one butterfly every two cycles, about
-8 x 264 = 2,110 cycles, and the per-bin pass of the solver about 43 cycles a
-bin, 11,000 in all.
+with windows. The solver's figures are derived in the Solver section.
 
 Size
 ----
@@ -630,14 +681,13 @@ carries spare cells in its base layers. They stand in islands, each a small
 group of gates with the ties that hold their inputs, placed after global
 placement by flow/spares.tcl.
 
-What an island holds follows from the first change made with them, revision
-C. Its whole logic (one flop with reset, two NOR2, a NAND2, two inverters,
-an OAI21 and a MUX2) fits one island, so that it can stand beside the tap
-loop, and the signals that it gathers from the accumulator, the schedule and
-the solver reach it through one spare BUF_4 of each island on the way, about
-every 300 um. Revision B's change, the saturating sums, took 381 cells and
-is far beyond any set of spares, so changes of that size stay base-layer
-changes. Each island holds:
+What an island holds follows from the first change made with them, revision C.
+Its whole logic (two flops with reset and a few gates) fits one island, so
+that it can stand beside the tap loop, and the signals that it gathers from
+the accumulator, the schedule and the solver reach it through one spare BUF_4
+of each island on the way, about every 300 um. Revision B's change, the
+saturating sums, took 381 cells and is far beyond any set of spares, so
+changes of that size stay base-layer changes. Each island holds:
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +860,9 @@ reset). Pulses are one cycle wide. Buses carry I and Q in separate ports.
 eq_fir (parameter NUM_TAPS)
   in_valid, in_sym, in_i[9:0], in_q[9:0] (the registered sample bus);
   load_valid, load_index[4:0], load_i[15:0], load_q[15:0] (shadow tap
-  load); swap_request (pulse); out swap_done (pulse); out sym_valid,
+  load); swap_request (pulse); out swap_done (pulse); read_index[4:0], out
+  read_i[15:0], read_q[15:0] (the active taps, zero beyond NUM_TAPS - 1, for
+  the TAP[i] readback); out sym_valid,
   sym_i[11:0], sym_q[11:0] (registered, to the pins); scan_en (test
   enable of the tap banks' clock gates).
 
@@ -818,10 +870,9 @@ eq_tap_loop (parameter NUM_TAPS)
   target_valid, target_index[4:0], target_i[15:0], target_q[15:0]
   (consecutive cycles, index 0 first); step[3:0] (stable during an update);
   out load_valid, load_index, load_i, load_q; out swap_request; swap_done;
-  out busy (first target to swap_done); out update_done (pulse);
-  read_index[4:0], out read_i[15:0], read_q[15:0] (the stored taps, zero
-  beyond NUM_TAPS - 1). Revision C adds solution_discard, which holds the
-  swap request register clear while it is set.
+  out busy (first target to swap_done); out update_done (pulse). Revision C
+  adds solution_discard, which holds the swap request register clear while
+  it is set.
 
 eq_capture
   in_valid, in_sym, in_i[9:0], in_q[9:0], in_known, in_ref[1:0] (registered
@@ -860,10 +911,10 @@ eq_accum
 
 eq_solver (parameter NUM_TAPS)
   start (pulse), lambda[15:0] and step[3:0] (stable from start to done);
-  cancel (level); accumulator read port; butterfly request, grant and
-  buses; twiddle port; out target_valid, target_index, target_i, target_q;
-  out step_out[3:0]; out busy, out done (pulse); ports to both solver
-  SRAMs.
+  cancel (level); tap_loop_busy (the targets wait while it is high);
+  accumulator read port; butterfly request, grant and buses; twiddle port; out
+  target_valid, target_index, target_i, target_q; out step_out[3:0]; out busy,
+  out done (pulse); ports to both solver SRAMs.
 
 eq_sched
   cfg_enable, cfg_epoch_len[10:0], cfg_step[3:0], cfg_lambda[15:0],
@@ -920,30 +971,31 @@ a solution built while the overflow flag is or was set is discarded whole,
 so that a saturated epoch's solution never reaches the taps. Looking at the
 flag only when the first target arrives would not do, because software may
 read OVERFLOW and clear it while that epoch's solve is still running, and the
-first target comes up to 116 us after the start. Ports, addresses and every
-register field are as in revision B, and no register bit shows the discard.
-The logic is one flop and a few gates, made from spare cells in metal on
-revision B's routed database.
+first target comes thousands of cycles after the start (see Solver). Ports,
+addresses and every register field are as in revision B, and no register bit
+shows the discard. The logic is two flops and a few gates, made from spare
+cells in metal on revision B's routed database.
 
-The flop is solution_discard in rumilly_eq, on clk_core and cleared
-asynchronously by the core's internal reset like the other core registers. In
-every cycle it takes::
+The discard flop is solution_discard in rumilly_eq. A second flop,
+targets_begun, records that the solve's targets have begun. Both are on
+clk_core and cleared asynchronously by the core's internal reset like the
+other core registers. In every cycle they take::
 
-    solution_discard <= (solution_discard & ~solver_start)
-                        | (status_overflow & ~target_valid & ~tap_loop_busy)
+    targets_begun    <= (targets_begun | target_valid) & ~solver_start
+    solution_discard <= solver_start ? status_overflow
+                        : solution_discard
+                          | (status_overflow & ~target_valid & ~targets_begun)
 
 Here solver_start is the schedule's one-cycle start pulse, status_overflow
-the accumulator's sticky flag (u_accum.overflow), target_valid the solver's
-target strobe and tap_loop_busy the tap loop's busy output. The start clears
-the flop, unless the flag is high in that same cycle. The flag sets it in any
-cycle in which no target is present and the tap loop is idle, which covers
-every cycle from the start up to the one before the solve's first target. The
-first target makes the tap loop busy until the FIR has made the swap, so the
-flop cannot rise during an update, and it holds its value until the next
+the accumulator's sticky flag (u_accum.overflow) and target_valid the
+solver's target strobe. A target sets targets_begun and the solver's start
+clears it. The start also clears the discard flop, unless the flag is high in
+that same cycle. The flag sets the discard flop in any cycle from the start
+up to the one before the solve's first target, and from the first target on
+targets_begun keeps it from rising, so it holds its value until the next
 start. A solve is thus applied or discarded whole, as the flop stands in the
-cycle of its first target. It is discarded exactly when the flag was high,
-with the tap loop idle, in some cycle from its start to the cycle before its
-first target.
+cycle of its first target. It is discarded exactly when the flag was high in
+some cycle from its start to the cycle before its first target.
 
 The flop gates the tap loop's target strobe and its swap request, and
 nothing else:
@@ -966,19 +1018,15 @@ the flop is set no target reaches the tap loop, so no tap moves, no swap is
 requested and TAP_UPDATES does not count, and the FIR's taps and the TAP[i]
 readback keep the previous set. The solver runs and ends as usual, so
 SOLVER_BUSY reads as in revision B. The swap gate never acts in normal
-operation, because the flop cannot rise while the tap loop is busy. It is
-there so that a set flop can never let a swap through. It sits at the swap
-request register's input, which has about 3.9 ns of setup slack, and not on
-the register's output, which runs into the FIR's clock gate with 0.15 ns
+operation, because the flop cannot rise once the solve's targets have begun.
+It is there so that a set flop can never let a swap through. It sits at the
+swap request register's input, which has about 3.9 ns of setup slack, and not
+on the register's output, which runs into the FIR's clock gate with 0.15 ns
 (runs/metal-02). The tap loop takes the flop as an input of its own for it.
 
 The flop has to watch the whole time from the solver's start to its first
-target. The per-bin pass takes about 11,000 cycles (43 a bin) and the inverse
-FFT about 2,110 to 2,150 (8 stages of 264 cycles). The first target
-therefore comes about 13,100 cycles after the start when the butterfly is
-free at the end of the per-bin pass, and up to one window (2,750 cycles)
-later when a window holds it, about 15,900 cycles. That is 95 to 116 us at
-137.5 MHz, far longer than a STATUS read and a clearing write take.
+target, which the Solver section gives and which is far longer than a STATUS
+read and a clearing write take.
 
 From the ports only the real part of bin 0 can saturate, in the 1024th window
 of an epoch of 1024, and that window closes the epoch. The flag then rises
@@ -987,10 +1035,10 @@ the solver starts on the saturated bank about 500 cycles later, when the pass
 and the accumulator's last writes are done. A clear that reaches the core in
 those 500 cycles leaves the flag low at the start, and that solve is applied.
 Software avoids this by clearing OVERFLOW only after a STATUS read has
-returned SOLVER_BUSY and OVERFLOW both high. The flag is not taken while the
-tap loop is busy either, so a solve that starts while the previous swap still
-waits (which happens only when the sample stream stops) takes the flag only
-once that swap has been made.
+returned SOLVER_BUSY and OVERFLOW both high. A solve that starts while the
+previous swap still waits (which happens only when the sample stream stops)
+takes the flag from its start like any other, and its targets follow once
+that swap has been made.
 
 .. list-table::
    :header-rows: 1
@@ -1005,20 +1053,19 @@ once that swap has been made.
      - the flop is set in the next cycle and the solve is discarded, even if
        its own epoch did not saturate
    * - the flag rises in the cycle of a solve's first target or later
-     - the flop stays clear until the swap has been made and the solve is
-       applied. The flop is then set, and the next solve is discarded if the
-       flag is still high when it starts
+     - the flop stays clear until the next start and the solve is applied.
+       The next solve is discarded if the flag is still high when it starts
    * - software clears the flag, and a later solve starts with it low
      - the start clears the flop and the solve is applied, unless the flag
        rises again before its first target
    * - the flag is cleared before the solver starts on the saturated bank
      - the start clears the flop and the saturated solve is applied
    * - rst_core_n during a discarded solve
-     - the flop and the flag clear with the rest of the core and the taps
+     - both flops and the flag clear with the rest of the core and the taps
        return to the unit impulse. The first solve after the reset is applied
        unless the flag rises before its first target
    * - presetn during a discarded solve
-     - the flop and the flag keep their values and no tap moves. The
+     - both flops and the flag keep their values and no tap moves. The
        defaults clear ENABLE, which cancels the solve unless its targets have
        begun, and the flop holds those back. Once ENABLE is set again, the
        first solve is discarded if the flag is still high when it starts and
