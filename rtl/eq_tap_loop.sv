@@ -53,6 +53,34 @@ module eq_tap_loop #(
     end
   end
 
+  // Selected tap
+  // The tap that a target moves is read a cycle before the difference is
+  // formed, since the 32-way multiplexer and the 17-bit subtraction do not fit
+  // one cycle together at the slow corner. Each tap gets one target in an
+  // update, so the registered copy is never stale.
+  logic        select_valid;
+  logic [4:0]  select_index;
+  logic [15:0] select_target_i;
+  logic [15:0] select_target_q;
+  logic [15:0] current_i;
+  logic [15:0] current_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= target_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_index <= target_index;
+    select_target_i <= target_i;
+    select_target_q <= target_q;
+    current_i <= tap_i[target_index];
+    current_q <= tap_q[target_index];
+  end
+
   // Difference to the target
   logic        difference_valid;
   logic [4:0]  difference_index;
@@ -65,22 +93,16 @@ module eq_tap_loop #(
     if (!rst_n) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= target_valid;
+      difference_valid <= select_valid;
     end
   end
 
-  logic [15:0] current_i;
-  logic [15:0] current_q;
-
-  assign current_i = tap_i[target_index];
-  assign current_q = tap_q[target_index];
-
   always_ff @(posedge clk) begin
-    difference_index <= target_index;
+    difference_index <= select_index;
     old_i <= current_i;
     old_q <= current_q;
-    difference_i <= {target_i[15], target_i} - {current_i[15], current_i};
-    difference_q <= {target_q[15], target_q} - {current_q[15], current_q};
+    difference_i <= {select_target_i[15], select_target_i} - {current_i[15], current_i};
+    difference_q <= {select_target_q[15], select_target_q} - {current_q[15], current_q};
   end
 
   // Step and shadow load
