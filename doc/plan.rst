@@ -330,7 +330,8 @@ Tap loop
 For each tap in order, the tap loop computes
 ``tap_new = tap + ((target − tap) >>> STEP)`` with a 17-bit difference and an
 arithmetic shift, stores it, and loads it into the FIR's shadow taps in the
-same cycle. After the last tap it requests a swap and waits for the FIR to
+same cycle. It reads the stored tap one cycle, forms the difference the next
+and the new tap the third, so a target's load follows it by three cycles. After the last tap it requests a swap and waits for the FIR to
 make it, and it is busy from the first target until then. The solver sends a
 solve's targets only while the tap loop is idle, so a second update never
 rewrites the shadow taps behind a waiting swap, and each solve's set reaches
