@@ -1,6 +1,6 @@
 --- a/tb/rumilly_eq_tb.sv
 +++ b/tb/rumilly_eq_tb.sv
-@@ -1676,7 +1676,6 @@
+@@ -1750,7 +1750,6 @@
      expect_error(1'b0, ADDR_CTRL + 12'h1, 32'h0, "misaligned read");
      expect_error(1'b0, ADDR_STATUS + 12'h2, 32'h0, "misaligned read");
      expect_error(1'b0, ADDR_TAP + 12'h3, 32'h0, "misaligned read");
@@ -8,7 +8,7 @@
      expect_error(1'b1, ADDR_ARRIVED, 32'hFFFF_FFFF, "read-only write");
      expect_error(1'b1, ADDR_ACCEPTED, 32'hFFFF_FFFF, "read-only write");
      expect_error(1'b1, ADDR_DROPPED, 32'hFFFF_FFFF, "read-only write");
-@@ -1724,7 +1723,7 @@
+@@ -1798,7 +1797,7 @@
      burst.push_back('{1'b0, ADDR_TAP, 32'h0, 1'b0});
      burst.push_back('{1'b0, ADDR_STATUS, HALTED, 1'b0});
      burst.push_back('{1'b0, ADDR_LAMBDA, 32'h1357, 1'b0});
@@ -17,7 +17,7 @@
      burst.push_back('{1'b0, ADDR_INFO, 32'(NUM_TAPS), 1'b0});
      burst.push_back('{1'b0, 12'h02C, 32'h0, 1'b1});
      burst.push_back('{1'b1, ADDR_EPOCH_LEN, 32'h0, 1'b0});
-@@ -1879,6 +1878,8 @@
+@@ -2258,6 +2257,8 @@
      stream_idle();
    endtask
  
@@ -26,18 +26,18 @@
    //---------------------------------------------------------------------------------------------
    // Main
    //---------------------------------------------------------------------------------------------
-@@ -1894,6 +1895,7 @@
-       "fir", "offset", "windows", "flat", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
-       "enable": watchdog_ns = 2.0e6;
+@@ -2276,6 +2277,7 @@
+       "epochlen": watchdog_ns = 4.5e6;
+       "enable": watchdog_ns = 3.0e6;
        "apbstart", "registers": watchdog_ns = 0.3e6;
 +      "overflow": watchdog_ns = 25.0e6;
        default: begin
          fail({"unknown test ", test_name});
          finish_bench();
-@@ -1919,6 +1921,7 @@
-       "apbstart": test_apb_start();
-       "registers": test_registers();
-       "epochlen": test_epoch_restart();
+@@ -2316,6 +2318,7 @@
+         next_test();
+         test_tap_read();
+       end
 +      "overflow": test_overflow();
        default: ;
      endcase

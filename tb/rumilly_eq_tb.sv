@@ -185,7 +185,7 @@ module rumilly_eq_tb;
   int fir_tap_q [NUM_TAPS];
 
   // Sample stream
-  typedef enum int {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM, SOURCE_RUNS} source_t;
+  typedef enum int {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM, SOURCE_RUNS, SOURCE_WINDOWS} source_t;
   source_t source = SOURCE_IDLE;
   int case_index = 0;
   bit last_driven_sym = 1'b0;
@@ -205,6 +205,11 @@ module rumilly_eq_tb;
   int run_phase = 0;
   longint run_start_cycle = 0;
   int release_sym_edge = CORE_RELEASE_EDGES;
+  longint window_at = -1;
+  int window_known = 0;
+  int window_left = 0;
+  longint window_start_cycle = 0;
+  bit stop_mid_symbol = 1'b0;
 
   function automatic int extreme(bit positive);
     return positive ? 511 : -512;
@@ -233,6 +238,12 @@ module rumilly_eq_tb;
   function automatic void drive_sample();
     logic [31:0] word;
     int k;
+    // The sample before a symbol's completing one has been driven, so the symbol stays half
+    // formed and no symbol boundary comes until the stream resumes.
+    if (stop_mid_symbol && last_driven_sym == 1'(CENTRE % 2)) begin
+      stop_mid_symbol = 1'b0;
+      source = SOURCE_IDLE;
+    end
     case (source)
       SOURCE_IDLE: begin
         smp_valid = 1'b0;
@@ -309,6 +320,31 @@ module rumilly_eq_tb;
         smp_q = run_silent ? 10'd0 : 10'($urandom);
         run_phase = (run_phase + 1 == run_spacing) ? 0 : run_phase + 1;
       end
+      SOURCE_WINDOWS: begin
+        // Random data with no known symbol, and on request one silent window: 256 zero samples
+        // whose first window_known symbols are known as 1 + j. Every such window gives the
+        // solver the same input.
+        smp_valid = 1'b1;
+        smp_sym = !last_driven_sym;
+        last_driven_sym = !last_driven_sym;
+        if (window_at >= 0 && core_cycle >= window_at && smp_sym) begin
+          window_at = -1;
+          window_left = 256;
+          window_start_cycle = core_cycle;
+        end
+        if (window_left > 0) begin
+          smp_known = smp_sym && window_left > 256 - 2 * window_known;
+          smp_ref = 2'b00;
+          smp_i = '0;
+          smp_q = '0;
+          window_left--;
+        end else begin
+          smp_known = 1'b0;
+          smp_ref = 2'($urandom);
+          smp_i = 10'($urandom);
+          smp_q = 10'($urandom);
+        end
+      end
       default: smp_valid = 1'b0;
     endcase
   endfunction
@@ -339,6 +375,26 @@ module rumilly_eq_tb;
     source = SOURCE_IDLE;
   endtask
 
+  task automatic stream_windows(int known_symbols);
+    window_known = known_symbols;
+    window_at = -1;
+    window_left = 0;
+    source = SOURCE_WINDOWS;
+  endtask
+
+  // Starts a silent window at the first smp_sym sample from the given cycle on, and waits until
+  // it has filled.
+  task automatic send_window(input longint at_cycle, output longint start_cycle);
+    window_at = at_cycle;
+    while (window_at >= 0 || window_left > 0) @(negedge clk_core);
+    start_cycle = window_start_cycle;
+  endtask
+
+  task automatic stop_stream_mid_symbol();
+    stop_mid_symbol = 1'b1;
+    while (stop_mid_symbol) @(negedge clk_core);
+  endtask
+
   // Symbol monitor and reference FIR
   typedef logic [NUM_TAPS-1:0][9:0] window_t;
 
@@ -357,6 +413,7 @@ module rumilly_eq_tb;
     window_t window_q;
     int symbol_i;
     int symbol_q;
+    longint cycle;
   } recorded_t;
 
   recorded_t recorded [$];
@@ -462,7 +519,7 @@ module rumilly_eq_tb;
             fail($sformatf("symbol after %0d cycles, earlier ones after %0d", core_cycle - due.cycle, latency_seen));
           end
           if (record_symbols) begin
-            recorded.push_back('{due.window_i, due.window_q, int'($signed(sym_i)), int'($signed(sym_q))});
+            recorded.push_back('{due.window_i, due.window_q, int'($signed(sym_i)), int'($signed(sym_q)), due.cycle});
           end
           if (due.check_value) begin
             symbols_checked++;
@@ -915,6 +972,13 @@ module rumilly_eq_tb;
   endfunction
 
   // Resets
+  // A test that follows another in the same run starts from a drained FIR.
+  task automatic next_test();
+    stream_idle();
+    wait_core(40);
+    clear_history();
+  endtask
+
   task automatic power_on();
     rst_core_n = 1'b0;
     presetn = 1'b0;
@@ -1667,6 +1731,15 @@ module rumilly_eq_tb;
     write_strobed(ADDR_EPOCH_LEN, 32'h0000_0400, 4'b0010);
     expect_register(ADDR_EPOCH_LEN, 32'd1024, "EPOCH_LEN after a write of byte 1 past 1024");
 
+    // The clamp acts on the field alone
+    write_register(ADDR_EPOCH_LEN, 32'd8);
+    write_register(ADDR_EPOCH_LEN, 32'h0001_0008);
+    expect_register(ADDR_EPOCH_LEN, 32'd8, "EPOCH_LEN written with 0x0001_0008");
+    write_strobed(ADDR_EPOCH_LEN, 32'h1234_0000, 4'b1100);
+    expect_register(ADDR_EPOCH_LEN, 32'd8, "EPOCH_LEN after a write of bytes 2 and 3 only");
+    write_strobed(ADDR_EPOCH_LEN, 32'h0000_0808, 4'b0010);
+    expect_register(ADDR_EPOCH_LEN, 32'd8, "EPOCH_LEN after a write of byte 1 with 0x08");
+
     // Errors change nothing
     write_register(ADDR_STEP, 32'h3);
     write_register(ADDR_EPOCH_LEN, 32'd5);
@@ -1764,6 +1837,311 @@ module rumilly_eq_tb;
     // The FIR under unit taps, with no window possible while disabled
     check_fir_random(2000, 80);
     expect_register(ADDR_ARRIVED, 32'h0, "WINDOWS_ARRIVED after known symbols while disabled");
+  endtask
+
+  // Tap sets of the tests across a stopped stream
+  typedef logic [NUM_TAPS-1:0][31:0] tap_set_t;
+
+  function automatic tap_set_t pack_taps(logic [31:0] taps [NUM_TAPS]);
+    tap_set_t set;
+    for (int k = 0; k < NUM_TAPS; k++) set[k] = taps[k];
+    return set;
+  endfunction
+
+  function automatic void unpack_taps(tap_set_t set, output logic [31:0] taps [NUM_TAPS]);
+    for (int k = 0; k < NUM_TAPS; k++) taps[k] = set[k];
+  endfunction
+
+  task automatic wait_until_core(longint cycle);
+    while (core_cycle < cycle) @(negedge clk_core);
+  endtask
+
+  // A core reset with the stream idle, so that what follows starts from the core's reset state.
+  // ENABLE stays set, and the core takes it again.
+  task automatic restart_core();
+    stream_idle();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    monitor_blank = 1'b1;
+    wait_core(10);
+    rst_core_n = 1'b1;
+    wait_core_readable(5000.0);
+    set_unit_taps();
+    monitor_blank = 1'b0;
+    last_driven_sym = 1'b0;
+    wait_status(HALTED, 32'h0, 20000.0, "HALTED low after the core reset with ENABLE set");
+  endtask
+
+  // Every recorded symbol is formed from one of the sets, and none from a set that an earlier
+  // symbol has already left behind.
+  task automatic check_set_order(string what, tap_set_t sets [3], string names [3], output int counts [3]);
+    logic [31:0] taps [NUM_TAPS];
+    bit fits [3];
+    int current;
+    int fitting;
+    current = 0;
+    for (int s = 0; s < 3; s++) counts[s] = 0;
+    foreach (recorded[n]) begin
+      for (int s = 0; s < 3; s++) begin
+        unpack_taps(sets[s], taps);
+        fits[s] = symbol_matches(recorded[n], taps);
+      end
+      fitting = -1;
+      for (int s = current; s < 3 && fitting < 0; s++) if (fits[s]) fitting = s;
+      if (fitting >= 0) begin
+        current = fitting;
+        counts[current]++;
+      end else if (fits[0] || fits[1]) begin
+        fail($sformatf("%s: the symbol completed at cycle %0d, (%0d, %0d), is formed from an earlier tap set after %s",
+                       what, recorded[n].cycle, recorded[n].symbol_i, recorded[n].symbol_q, names[current]));
+      end else begin
+        fail($sformatf("%s: the symbol completed at cycle %0d, (%0d, %0d), is formed from none of %s, %s and %s",
+                       what, recorded[n].cycle, recorded[n].symbol_i, recorded[n].symbol_q, names[0], names[1], names[2]));
+      end
+    end
+    $display("%s: %0d symbols from %s, %0d from %s, %0d from %s", what, counts[0], names[0], counts[1], names[1],
+             counts[2], names[2]);
+  endtask
+
+  // Symbols of the record that the later set forms and the earlier one does not, the first of
+  // them giving the swap's cycle from the reference cycle on
+  function automatic longint swap_cycle(tap_set_t earlier, tap_set_t later, longint reference);
+    logic [31:0] earlier_taps [NUM_TAPS];
+    logic [31:0] later_taps [NUM_TAPS];
+    unpack_taps(earlier, earlier_taps);
+    unpack_taps(later, later_taps);
+    foreach (recorded[n])
+      if (symbol_matches(recorded[n], later_taps) && !symbol_matches(recorded[n], earlier_taps)) return recorded[n].cycle - reference;
+    return -1;
+  endfunction
+
+  // A second solve while the first one's swap waits for a symbol boundary. The solves take
+  // silent windows at EPOCH_LEN 1 and STEP 1, so that each run of the same windows gives the
+  // same sets at the same cycles. A first run on a running stream times the first solve's
+  // swap. A second run adds a window in the first solve's inverse transform, whose pass then
+  // waits behind the transform and closes the second epoch right after the first solve's
+  // targets, and it times the second solve's swap. The later runs stop the stream mid-symbol
+  // from the end of the second window, before the first solve's targets, to a few cycles
+  // before the second solve's swap, so that the resume falls within the second solve's
+  // targets in at least one of them.
+  localparam int SWAP_KNOWN_SYMBOLS = 10;
+  localparam int SECOND_WINDOW_BEFORE_SWAP = 1200;
+  localparam int RESUMES = 4;
+
+  task automatic test_swap_wait();
+    tap_set_t sets [3];
+    string names [3];
+    int counts [3];
+    int updates;
+    longint first_window;
+    longint second_window;
+    longint second_offset;
+    longint first_swap;
+    longint second_swap;
+    longint resume_cycle;
+    int resume_before_swap;
+    power_on();
+    read_taps(updates);
+    sets[0] = pack_taps(dut_taps);
+    names = '{"the unit taps", "the first solve's taps", "the second solve's taps"};
+    configure(1, 1, DEFAULT_LAMBDA, 1'b1);
+
+    // The first solve on a running stream
+    restart_core();
+    stream_windows(SWAP_KNOWN_SYMBOLS);
+    recorded.delete();
+    record_symbols = 1'b1;
+    send_window(core_cycle + 100, first_window);
+    wait_tap_updates(1, 200000.0, updates);
+    read_taps(updates);
+    record_symbols = 1'b0;
+    sets[1] = pack_taps(dut_taps);
+    check(sets[1] != sets[0], "the first solve left the unit taps");
+    first_swap = swap_cycle(sets[0], sets[1], first_window);
+    check(first_swap > longint'(SECOND_WINDOW_BEFORE_SWAP), $sformatf("the first solve's swap came %0d cycles after its window", first_swap));
+
+    // Both solves on a running stream
+    restart_core();
+    stream_windows(SWAP_KNOWN_SYMBOLS);
+    recorded.delete();
+    record_symbols = 1'b1;
+    send_window(core_cycle + 100, first_window);
+    send_window(first_window + first_swap - longint'(SECOND_WINDOW_BEFORE_SWAP), second_window);
+    second_offset = second_window - first_window;
+    wait_tap_updates(2, 300000.0, updates);
+    read_taps(updates);
+    record_symbols = 1'b0;
+    sets[2] = pack_taps(dut_taps);
+    check(updates == 2, $sformatf("TAP_UPDATES is %0d after two solves on a running stream, expected 2", updates));
+    check(sets[2] != sets[1], "the second solve left the first solve's taps");
+    check_set_order("running stream", sets, names, counts);
+    check(swap_cycle(sets[0], sets[1], first_window) == first_swap, "the first solve's swap moved when a second window followed");
+    second_swap = swap_cycle(sets[1], sets[2], first_window);
+    $display("running stream: from the first window, first swap after %0d cycles, second window after %0d, second swap after %0d",
+             first_swap, second_offset, second_swap);
+    check(second_swap > first_swap, "no swap to the second solve's taps among the recorded symbols");
+
+    // The same windows with the stream stopped
+    for (int resume = 0; resume < RESUMES; resume++) begin
+      resume_before_swap = 18 - 4 * resume;
+      restart_core();
+      stream_windows(SWAP_KNOWN_SYMBOLS);
+      send_window(core_cycle + 100, first_window);
+      send_window(first_window + second_offset, second_window);
+      stop_stream_mid_symbol();
+      check(core_cycle - first_window < first_swap - 100, "the stream stopped after the first solve's swap was due");
+      resume_cycle = first_window + second_swap - longint'(resume_before_swap);
+      wait_until_core(first_window + first_swap + 100);
+      read_counter(ADDR_TAP_UPDATES, updates);
+      check(updates == 0, $sformatf("TAP_UPDATES is %0d with the stream stopped mid-symbol, expected 0", updates));
+      wait_until_core(resume_cycle);
+      recorded.delete();
+      record_symbols = 1'b1;
+      stream_windows(SWAP_KNOWN_SYMBOLS);
+      wait_core(3000);
+      record_symbols = 1'b0;
+      $display("stopped stream: stopped %0d cycles and resumed %0d cycles after the first window", second_window + 256 - first_window,
+               resume_cycle - first_window);
+      check_set_order($sformatf("resumed %0d cycles before the swap", resume_before_swap), sets, names, counts);
+      check(counts[1] > 0, $sformatf("resumed %0d cycles before the swap: no symbol is formed from the first solve's taps", resume_before_swap));
+      read_taps(updates);
+      check(updates == 2, $sformatf("resumed %0d cycles before the swap: TAP_UPDATES is %0d, expected 2, one for each solve",
+                                    resume_before_swap, updates));
+      check(pack_taps(dut_taps) == sets[2], $sformatf("resumed %0d cycles before the swap: the taps are not the second solve's",
+                                                      resume_before_swap));
+    end
+    disable_and_halt();
+    stream_idle();
+  endtask
+
+  // Tap readback while a solve's targets load with the stream stopped mid-symbol. A read of
+  // TAP_UPDATES, every tap and TAP_UPDATES again that finds the count unchanged returns the
+  // whole set that the FIR applies, which is the unit set up to the first swap.
+  localparam int READ_STOP_CYCLES = 12000;
+
+  task automatic test_tap_read();
+    logic [31:0] taps [NUM_TAPS];
+    tap_set_t unit_set;
+    tap_set_t solved_set;
+    tap_set_t read_set;
+    tap_set_t solved_reads [$];
+    int count_before;
+    int count_after;
+    int reads;
+    int updates;
+    longint window;
+    longint stop_cycle;
+    longint stop_end;
+    power_on();
+    read_taps(updates);
+    unit_set = pack_taps(dut_taps);
+    configure(0, 1, DEFAULT_LAMBDA, 1'b1);
+    stream_windows(SWAP_KNOWN_SYMBOLS);
+    send_window(core_cycle + 100, window);
+    wait_core(2000);
+    stop_stream_mid_symbol();
+    stop_cycle = core_cycle;
+
+    // Reads back to back through the stop, then until the swap after the resume
+    stop_end = stop_cycle + longint'(READ_STOP_CYCLES);
+    reads = 0;
+    count_before = 0;
+    count_after = 0;
+    while (count_after == 0 && core_cycle < stop_end + 100000) begin
+      if (core_cycle >= stop_end && source == SOURCE_IDLE) stream_windows(SWAP_KNOWN_SYMBOLS);
+      read_counter(ADDR_TAP_UPDATES, count_before);
+      for (int k = 0; k < NUM_TAPS; k++) read_register(ADDR_TAP + 12'(4 * k), taps[k]);
+      read_counter(ADDR_TAP_UPDATES, count_after);
+      reads++;
+      read_set = pack_taps(taps);
+      if (core_cycle < stop_end && count_after != 0)
+        fail($sformatf("TAP_UPDATES is %0d %0d cycles into a stop mid-symbol, expected 0", count_after, core_cycle - stop_cycle));
+      if (count_before == 0 && count_after == 0 && read_set != unit_set) begin
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          if (read_set[k] != unit_set[k]) begin
+            fail($sformatf("taps read with TAP_UPDATES 0 before and after, %0d cycles after the stop began: TAP[%0d] reads 0x%08h, the unit set holds 0x%08h",
+                           core_cycle - stop_cycle, k, read_set[k], unit_set[k]));
+            break;
+          end
+        end
+      end
+      if (count_before == 1 && count_after == 1) solved_reads.push_back(read_set);
+    end
+    $display("%0d tap readbacks, %0d cycles of stop", reads, READ_STOP_CYCLES);
+    check(count_after == 1, $sformatf("TAP_UPDATES is %0d after the resume, expected 1", count_after));
+
+    // The set read while halted is whole.
+    disable_and_halt();
+    read_taps(updates);
+    solved_set = pack_taps(dut_taps);
+    check(solved_set != unit_set, "the solve left the unit taps");
+    foreach (solved_reads[n])
+      check(solved_reads[n] == solved_set, $sformatf("taps read with TAP_UPDATES 1 before and after differ from the set read when halted"));
+    stream_idle();
+  endtask
+
+  // Adaptation enabled inside a known run. The window opens at the first smp_sym sample that the
+  // core takes with adaptation enabled, whether ENABLE is written during the run or the core
+  // leaves a reset during it with ENABLE set. The write and the release are swept over the run,
+  // so that they meet both samples of a pair at the core.
+  localparam int ENABLE_RUN_SPACING = 3000;
+  localparam int ENABLE_RUN_SYMBOLS = 300;
+  localparam int ENABLE_OFFSETS = 8;
+
+  task automatic wait_run_start();
+    longint start;
+    start = run_start_cycle;
+    while (run_start_cycle == start) @(negedge clk_core);
+  endtask
+
+  task automatic test_enable_in_run();
+    int arrived_before;
+    int arrived_after;
+    int misses;
+    longint offset;
+    power_on();
+    configure(0, 1024, DEFAULT_LAMBDA, 1'b0);
+    stream_runs(ENABLE_RUN_SPACING, ENABLE_RUN_SYMBOLS, 1'b0);
+
+    // ENABLE written inside the run
+    misses = 0;
+    for (int k = 0; k < ENABLE_OFFSETS; k++) begin
+      read_counter(ADDR_ARRIVED, arrived_before);
+      wait_run_start();
+      wait_until_core(run_start_cycle + longint'(100 + 37 * k));
+      write_register(ADDR_CTRL, 32'h1);
+      offset = core_cycle - run_start_cycle;
+      wait_until_core(run_start_cycle + longint'(2 * ENABLE_RUN_SYMBOLS + 300));
+      read_counter(ADDR_ARRIVED, arrived_after);
+      if (arrived_after != arrived_before + 1) misses++;
+      check(arrived_after == arrived_before + 1, $sformatf("ENABLE written %0d cycles into a known run: WINDOWS_ARRIVED rose by %0d, expected 1",
+                                           offset, arrived_after - arrived_before));
+      disable_and_halt();
+    end
+    $display("ENABLE written inside a known run at %0d offsets: %0d without one arrival", ENABLE_OFFSETS, misses);
+
+    // rst_core_n released inside the run with ENABLE set
+    write_register(ADDR_CTRL, 32'h1);
+    misses = 0;
+    for (int k = 0; k < ENABLE_OFFSETS; k++) begin
+      wait_run_start();
+      wait_until_core(run_start_cycle + longint'(50 + 5 * k));
+      rst_core_n = 1'b0;
+      monitor_blank = 1'b1;
+      wait_core(4);
+      monitor_blank = 1'b0;
+      rst_core_n = 1'b1;
+      offset = core_cycle - run_start_cycle;
+      wait_until_core(run_start_cycle + longint'(2 * ENABLE_RUN_SYMBOLS + 300));
+      wait_core_readable(5000.0);
+      read_counter(ADDR_ARRIVED, arrived_after);
+      if (arrived_after != 1) misses++;
+      check(arrived_after == 1, $sformatf("rst_core_n released %0d cycles into a known run with ENABLE set: WINDOWS_ARRIVED is %0d, expected 1",
+                                  offset, arrived_after));
+    end
+    $display("core reset released inside a known run at %0d offsets: %0d without one arrival", ENABLE_OFFSETS, misses);
+    disable_and_halt();
+    stream_idle();
   endtask
 
   // A write to EPOCH_LEN mid-epoch restarts the open epoch
@@ -1892,8 +2270,11 @@ module rumilly_eq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     case (test_name)
       "workload": watchdog_ns = 2.0e6;
-      "fir", "offset", "windows", "flat", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
-      "enable": watchdog_ns = 2.0e6;
+      "swapwait": watchdog_ns = 2.0e6;
+      "tapread", "enablerun": watchdog_ns = 1.0e6;
+      "fir", "offset", "windows", "flat", "corereset", "apbreset": watchdog_ns = 1.5e6;
+      "epochlen": watchdog_ns = 4.5e6;
+      "enable": watchdog_ns = 3.0e6;
       "apbstart", "registers": watchdog_ns = 0.3e6;
       default: begin
         fail({"unknown test ", test_name});
@@ -1914,12 +2295,27 @@ module rumilly_eq_tb;
       "offset": test_converge("offset", 4);
       "flat": test_flat();
       "windows": test_windows();
-      "enable": test_enable();
+      // The bench may list twelve runs in every revision, so the runs across a
+      // stopped stream and inside a known run follow two of the listed ones.
+      "enable": begin
+        test_enable();
+        next_test();
+        test_enable_in_run();
+      end
       "corereset": test_core_reset();
       "apbreset": test_apb_reset();
+      "swapwait": test_swap_wait();
+      "tapread": test_tap_read();
+      "enablerun": test_enable_in_run();
       "apbstart": test_apb_start();
       "registers": test_registers();
-      "epochlen": test_epoch_restart();
+      "epochlen": begin
+        test_epoch_restart();
+        next_test();
+        test_swap_wait();
+        next_test();
+        test_tap_read();
+      end
       default: ;
     endcase
     wait_core(20);

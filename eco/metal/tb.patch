@@ -1,6 +1,6 @@
 --- a/tb/rumilly_eq_tb.sv
 +++ b/tb/rumilly_eq_tb.sv
-@@ -1879,6 +1879,7 @@
+@@ -2258,6 +2258,7 @@
    endtask
  
  `include "tb_overflow.svh"
@@ -8,18 +8,18 @@
  
    //---------------------------------------------------------------------------------------------
    // Main
-@@ -1895,7 +1896,7 @@
-       "fir", "offset", "windows", "flat", "corereset", "apbreset", "epochlen": watchdog_ns = 1.5e6;
-       "enable": watchdog_ns = 2.0e6;
+@@ -2277,7 +2278,7 @@
+       "epochlen": watchdog_ns = 4.5e6;
+       "enable": watchdog_ns = 3.0e6;
        "apbstart", "registers": watchdog_ns = 0.3e6;
 -      "overflow": watchdog_ns = 25.0e6;
 +      "overflow", "discard": watchdog_ns = 25.0e6;
        default: begin
          fail({"unknown test ", test_name});
          finish_bench();
-@@ -1922,6 +1923,7 @@
-       "registers": test_registers();
-       "epochlen": test_epoch_restart();
+@@ -2319,6 +2320,7 @@
+         test_tap_read();
+       end
        "overflow": test_overflow();
 +      "discard": test_discard();
        default: ;
