@@ -142,12 +142,13 @@ def every_window_schedule(openings, configuration, epoch_count):
 
 
 def approximate_schedule(openings, configuration, epoch_count):
-    """Windows per epoch under the plan's cycle counts.
+    """Windows per epoch under fixed cycle counts.
 
     The butterfly takes 2,750 cycles a window and 2,150 an inverse FFT, the
     solver is served first, a capture buffer is freed 1,250 cycles into its
-    job, and the per-bin pass takes 11,000 cycles. The RTL's counts differ,
-    so this gives a plausible drop pattern, not the RTL's own.
+    job, and the per-bin pass takes 11,000 cycles. The RTL's counts differ
+    (its per-bin pass depends on the data, see the design plan's Solver
+    section), so this gives a plausible drop pattern, not the RTL's own.
     """
     schedule = Schedule()
     counters = schedule.counters
