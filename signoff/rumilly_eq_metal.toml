@@ -125,6 +125,11 @@ reason = "in scan mode both reset synchronizers pass the reset pin straight to t
 
 [[allow]]
 what = "unread_input"
+names = ["pstrb[2]", "pstrb[3]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a writable field in bits 31:16, so those data bits and their strobes are not read (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
 names = ["pprot*"]
 reason = "APB4 protection type; the block treats every access alike, as the interface specification states"
 
