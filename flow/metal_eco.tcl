@@ -104,9 +104,13 @@ proc reached_registers { term { depth 0 } } {
 
 # The sinks of a signal that feed only the named unit's registers. A sink
 # whose logic also feeds other registers cannot be moved alone and stops
-# the change. Scan inputs stay on the chain's own net.
+# the change, unless it is an inverter whose loads each feed one side only:
+# such an inverter is returned in the second list, with the loads on the
+# unit's side, so that a spare inverter can take those loads over. Scan
+# inputs stay on the chain's own net.
 proc unit_sinks { net unit } {
   set moved {}
+  set split {}
   foreach term [tree_sinks $net] {
     if { [[$term getMTerm] getName] in {SCD SCE} } {
       continue
@@ -116,13 +120,30 @@ proc unit_sinks { net unit } {
     if { [llength $inside] == [llength $registers] } {
       lappend moved $term
     } elseif { [llength $inside] > 0 } {
-      error "[[$term getInst] getName]/[[$term getMTerm] getName] feeds $unit and other registers"
+      set inst [$term getInst]
+      if { ![regexp {^sg13g2_inv_} [[$inst getMaster] getName]] } {
+        error "[$inst getName]/[[$term getMTerm] getName] feeds $unit and other registers"
+      }
+      set unit_loads {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set reached [reached_registers $load]
+        set load_inside [lsearch -all -inline $reached "$unit.*"]
+        if { [llength $load_inside] == [llength $reached] } {
+          lappend unit_loads $load
+        } elseif { [llength $load_inside] > 0 } {
+          error "[[$load getInst] getName]/[[$load getMTerm] getName] feeds $unit and other registers"
+        }
+      }
+      lappend split [list $inst $unit_loads]
     }
   }
-  if { [llength $moved] == 0 } {
+  if { [llength $moved] + [llength $split] == 0 } {
     error "no sink of [$net getName] feeds $unit"
   }
-  return $moved
+  return [list $moved $split]
 }
 
 proc new_net { name } {
@@ -242,8 +263,8 @@ global_route -start_incremental
 set overflow [[[flop_named u_accum.overflow*] findITerm Q] getNet]
 set solver_start [[[flop_named u_sched.solver_start*] findITerm Q] getNet]
 set target_valid [[[flop_named u_solver.target_valid*] findITerm Q] getNet]
-set tap_sinks [unit_sinks $target_valid u_tap_loop]
-record_line "target_valid sinks in the tap loop: [llength $tap_sinks]"
+lassign [unit_sinks $target_valid u_tap_loop] tap_sinks tap_splits
+record_line "target_valid sinks in the tap loop: [llength $tap_sinks], shared inverters: [llength $tap_splits]"
 
 # The island beside the tap loop
 lassign [spare_target_centre [dict get $spare_targets tap_loop]] tap_x tap_y
@@ -403,6 +424,39 @@ attach $valid_mux S $discard
 attach $valid_mux X $tap_target_valid
 foreach term $tap_sinks {
   attach [$term getInst] [[$term getMTerm] getName] $tap_target_valid
+}
+# An inverter of target_valid that also feeds other units keeps them, and
+# the nearest free spare inverter outside the island drives its tap loop loads
+# from the gated strobe.
+set split_count 0
+foreach split $tap_splits {
+  lassign $split shared loads
+  lassign [location_of $shared] sx sy
+  set spare NULL
+  set nearest 1e9
+  foreach inst [$block getInsts] {
+    if { ![is_spare $inst] || ![string match *_inv_* [$inst getName]] || [spare_in_use $inst]
+         || [spare_island_of $inst] == $island } {
+      continue
+    }
+    lassign [location_of $inst] ix iy
+    if { abs($ix - $sx) + abs($iy - $sy) < $nearest } {
+      set spare $inst
+      set nearest [expr { abs($ix - $sx) + abs($iy - $sy) }]
+    }
+  }
+  if { $spare == "NULL" } {
+    error "no free spare inverter for [$shared getName]"
+  }
+  set split_net [new_net tap_target_valid_n$split_count]
+  record_line [format "%s shared with other units: %s takes its %d tap loop loads, %.0f um away" \
+    [$shared getName] [$spare getName] [llength $loads] $nearest]
+  attach $spare A $tap_target_valid
+  attach $spare Y $split_net
+  foreach load $loads {
+    attach [$load getInst] [[$load getMTerm] getName] $split_net
+  }
+  incr split_count
 }
 # Gated swap request
 # The tap loop's swap request register does not set while the discard flop
