@@ -301,8 +301,6 @@ set set_gate [spare_cell $island oai21_0]
 set hold_gate [spare_cell $island nand2_0]
 set next_gate [spare_cell $island nand2_1]
 set valid_mux [spare_cell $island mux2_0]
-set swap_inverter [spare_cell $island inv_1]
-set swap_gate [spare_cell $island nor2_1]
 
 # Start strobe
 # Three gates take the start strobe, so it arrives at the island's buffer and
@@ -466,12 +464,54 @@ foreach split $tap_splits {
 record_line "gated swap request"
 set swap_flop [flop_named u_tap_loop.swap_request*]
 set swap_next [[$swap_flop findITerm D] getNet]
+# The gate goes in the island nearest the swap request register, so that its
+# input and output stay short. The path into that register has about 0.6 ns
+# in revision B, and a detour through the logic island took 1.8 ns of it.
+lassign [location_of $swap_flop] swap_x swap_y
+set swap_island ""
+set nearest 1e9
+foreach inst [$block getInsts] {
+  if { ![is_spare $inst] || ![string match *_nor2_* [$inst getName]] || [spare_in_use $inst] } {
+    continue
+  }
+  set candidate [spare_island_of $inst]
+  if { $candidate == $island } {
+    continue
+  }
+  lassign [location_of $inst] nx ny
+  if { abs($nx - $swap_x) + abs($ny - $swap_y) < $nearest } {
+    set swap_island $candidate
+    set nearest [expr { abs($nx - $swap_x) + abs($ny - $swap_y) }]
+  }
+}
+if { $swap_island == "" } {
+  error "no island with a free NOR2 for the swap gate"
+}
+set swap_inverter NULL
+foreach kind {inv_0 inv_1} {
+  set inst [[ord::get_db_block] findInst [format "spare_%02d_%s" $swap_island $kind]]
+  if { $swap_inverter == "NULL" && $inst != "NULL" && ![spare_in_use $inst] } {
+    set swap_inverter $inst
+  }
+}
+set swap_gate NULL
+foreach kind {nor2_0 nor2_1} {
+  set inst [[ord::get_db_block] findInst [format "spare_%02d_%s" $swap_island $kind]]
+  if { $swap_gate == "NULL" && $inst != "NULL" && ![spare_in_use $inst] } {
+    set swap_gate $inst
+  }
+}
+if { $swap_inverter == "NULL" } {
+  error "island $swap_island has no free inverter for the swap gate"
+}
+record_line [format "swap gate in island %d, %.0f um from the swap request register" $swap_island $nearest]
+set discard_at_swap [deliver $discard discard_swap $swap_x $swap_y]
 set swap_next_n [new_net swap_next_n]
 set swap_next_gated [new_net swap_next_gated]
 attach $swap_inverter A $swap_next
 attach $swap_inverter Y $swap_next_n
 attach $swap_gate A $swap_next_n
-attach $swap_gate B $discard
+attach $swap_gate B $discard_at_swap
 attach $swap_gate Y $swap_next_gated
 attach $swap_flop D $swap_next_gated
 
