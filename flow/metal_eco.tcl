@@ -525,6 +525,18 @@ set changed [destroy_changed_wires $before_nets]
 record_line "nets rerouted: $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_metal_congestion.rpt
 detailed_route {*}$route_args
+# Antenna jumpers
+# The change may add no diode, so a net over the antenna ratio gets jumpers
+# to a higher layer in its guides and is routed again.
+set first_antennas [check_antennas]
+if { $first_antennas > 0 } {
+  record_line "antenna nets after the first route: $first_antennas, repaired with jumpers"
+  if { [catch { repair_antennas -jumper_only -iterations 3 } message] } {
+    record_line "jumper repair failed: $message"
+  } else {
+    detailed_route {*}$route_args
+  }
+}
 write_db $work/routed.odb
 extract after $work/routed.odb
 record_line [format "after: %s" [timing_figures]]
