@@ -146,6 +146,25 @@ proc unit_sinks { net unit } {
   return [list $moved $split]
 }
 
+# The free spare of a kind nearest a point, outside the island given, and
+# its distance
+proc nearest_free_spare { kind x y skip_island } {
+  set found NULL
+  set nearest 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_spare $inst] || ![string match "*_${kind}_*" [$inst getName]] || [spare_in_use $inst]
+         || [spare_island_of $inst] == $skip_island } {
+      continue
+    }
+    lassign [location_of $inst] ix iy
+    if { abs($ix - $x) + abs($iy - $y) < $nearest } {
+      set found $inst
+      set nearest [expr { abs($ix - $x) + abs($iy - $y) }]
+    }
+  }
+  return [list $found $nearest]
+}
+
 proc new_net { name } {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -430,19 +449,7 @@ set split_count 0
 foreach split $tap_splits {
   lassign $split shared loads
   lassign [location_of $shared] sx sy
-  set spare NULL
-  set nearest 1e9
-  foreach inst [$block getInsts] {
-    if { ![is_spare $inst] || ![string match *_inv_* [$inst getName]] || [spare_in_use $inst]
-         || [spare_island_of $inst] == $island } {
-      continue
-    }
-    lassign [location_of $inst] ix iy
-    if { abs($ix - $sx) + abs($iy - $sy) < $nearest } {
-      set spare $inst
-      set nearest [expr { abs($ix - $sx) + abs($iy - $sy) }]
-    }
-  }
+  lassign [nearest_free_spare inv $sx $sy $island] spare nearest
   if { $spare == "NULL" } {
     error "no free spare inverter for [$shared getName]"
   }
@@ -468,22 +475,8 @@ set swap_next [[$swap_flop findITerm D] getNet]
 # input and output stay short. The path into that register has about 0.6 ns
 # in revision B, and a detour through the logic island took 1.8 ns of it.
 lassign [location_of $swap_flop] swap_x swap_y
-set swap_island ""
-set nearest 1e9
-foreach inst [$block getInsts] {
-  if { ![is_spare $inst] || ![string match *_nor2_* [$inst getName]] || [spare_in_use $inst] } {
-    continue
-  }
-  set candidate [spare_island_of $inst]
-  if { $candidate == $island } {
-    continue
-  }
-  lassign [location_of $inst] nx ny
-  if { abs($nx - $swap_x) + abs($ny - $swap_y) < $nearest } {
-    set swap_island $candidate
-    set nearest [expr { abs($nx - $swap_x) + abs($ny - $swap_y) }]
-  }
-}
+lassign [nearest_free_spare nor2 $swap_x $swap_y $island] swap_nor nearest
+set swap_island [expr { $swap_nor == "NULL" ? "" : [spare_island_of $swap_nor] }]
 if { $swap_island == "" } {
   error "no island with a free NOR2 for the swap gate"
 }
@@ -494,13 +487,7 @@ foreach kind {inv_0 inv_1} {
     set swap_inverter $inst
   }
 }
-set swap_gate NULL
-foreach kind {nor2_0 nor2_1} {
-  set inst [[ord::get_db_block] findInst [format "spare_%02d_%s" $swap_island $kind]]
-  if { $swap_gate == "NULL" && $inst != "NULL" && ![spare_in_use $inst] } {
-    set swap_gate $inst
-  }
-}
+set swap_gate $swap_nor
 if { $swap_inverter == "NULL" } {
   error "island $swap_island has no free inverter for the swap gate"
 }

@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
+Written by flow/figures.py from the sign-off report and the own checks of commit e572b75.
 Verdict: FAIL.
 
 .. list-table::
@@ -81,13 +81,13 @@ Verdict: FAIL.
      - 0
    * - slack
      - fail
-     - 2
+     - 1
    * - clocks
      - pass
      - 0
    * - electrical
-     - pass
-     - 0
+     - fail
+     - 8
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66564
+     - 66658
    * - cell_area_um2
-     - 982183.7088
+     - 988733.6928
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.29300229066438
+     - 58.485177716484664
    * - setup_slack_ns
-     - 0.038798
+     - -0.008849
    * - hold_slack_ns
-     - -0.043689
+     - 0.01594
    * - clock_latency_ns
-     - 2.4439735461364034
+     - 2.5058259417643005
    * - clock_skew_ns
-     - 0.6282330000000003
+     - 0.7573729999999999
    * - port_skew_ns
-     - 0.16750854613640342
+     - 0.23376494176430063
    * - clock_slew_ps
-     - 131.48000000000002
+     - 49.944
    * - wire_length_um
-     - 3561240.47
+     - 3684665.055
    * - vias
-     - 452747
+     - 453296
    * - router_violations
      - 0
    * - power_mw
-     - 94.00517028683214
+     - 95.65004375071409
    * - ir_drop_pct
-     - 0.14933333333333465
+     - 0.16249999999999137
    * - ir_drop_mv
-     - 1.7920000000000158
+     - 1.9499999999998963
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,14 @@ Verdict: FAIL.
      - missing
      - 0
    * - clock_report.txt
-     - pass
+     - missing
      - 0
    * - eco_slots.txt
-     - fail
-     - 1
+     - missing
+     - 0
    * - utilization.txt
-     - pass
+     - missing
      - 0
    * - antenna_strict.txt
-     - pass
+     - missing
      - 0

@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
-Verdict: OPEN.
+Written by flow/figures.py from the sign-off report and the own checks of commit 5419908.
+Verdict: FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +86,8 @@ Verdict: OPEN.
      - pass
      - 0
    * - electrical
-     - pass
-     - 0
+     - fail
+     - 2
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: OPEN.
    * - Figure
      - Value
    * - placed_cells
-     - 66288
+     - 66399
    * - cell_area_um2
-     - 978507.7344
+     - 985208.3136
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: OPEN.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.18514982176911
+     - 58.38174368535757
    * - setup_slack_ns
-     - 0.038196
+     - 0.025649
    * - hold_slack_ns
-     - 0.029199
+     - 0.023423
    * - clock_latency_ns
-     - 2.442805972590782
+     - 2.5068692893602345
    * - clock_skew_ns
-     - 0.6280229999999998
+     - 0.7569269999999997
    * - port_skew_ns
-     - 0.16553897259078187
+     - 0.2334582893602346
    * - clock_slew_ps
-     - 131.45999999999998
+     - 49.944
    * - wire_length_um
-     - 3514865.005
+     - 3636741.84
    * - vias
-     - 449545
+     - 450153
    * - router_violations
      - 0
    * - power_mw
-     - 93.88646886294754
+     - 95.53436053541749
    * - ir_drop_pct
-     - 0.1491666666666632
+     - 0.16249999999999137
    * - ir_drop_mv
-     - 1.7899999999999583
+     - 1.9499999999998963
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +162,8 @@ Verdict: OPEN.
      - Status
      - Failed rules
    * - plan_check.txt
-     - pass
-     - 0
+     - fail
+     - 2
    * - clock_report.txt
      - pass
      - 0

@@ -275,3 +275,33 @@ without fill, over the core.
      - clean
      - 66,555
      - 982,031
+   * - :doc:`signoff-08`
+     - 2ab0892 to 5419908
+     - revision A, routed, whole sign-off
+     - +0.026 (extracted)
+     - 0.00
+     - +0.023 (extracted)
+     - none
+     - clean
+     - 66,399
+     - 985,208
+   * - :doc:`signoff-08`
+     - 2ab0892 to e572b75
+     - revision B, routed, whole sign-off
+     - -0.009 (extracted)
+     - -0.01 (ECO stage)
+     - +0.016 (extracted)
+     - not read
+     - clean
+     - 66,658
+     - 988,730
+   * - :doc:`signoff-08`
+     - 121576b to df48798
+     - revision C, metal stage, three runs
+     - -0.009 (ECO stage)
+     - -0.01 (ECO stage)
+     - +0.016 (ECO stage)
+     - not read
+     - 2 antenna nets
+     - not built
+     - not built

@@ -12,7 +12,7 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/routed.png)
 
-The picture is revision A's routed design with its spare islands (run signoff-07),
+The picture is revision A's routed design with its spare islands (run signoff-08),
 drawn by `make picture-routed` with Metal2 to Metal5 and the TopMetal1
 straps. The placed picture is [doc/placed.png](doc/placed.png) from the
 first pass.
@@ -31,149 +31,127 @@ commits, so the commit and the run are what name a release.
 ## Status
 
 Release 1.3, spare cells and a metal-only revision C, is **not reached**.
-Rumilly-EQ is **not signed off**. Run signoff-07 (runs/signoff-07.rst) built
-all three revisions to GDS in one clean checkout and judged each level with
-the sign-off command:
+Rumilly-EQ is **not signed off**. The RTL now carries four mends: a solve's
+taps wait until the previous set has been swapped into the FIR, TAP[i] reads
+the FIR's active set, a known run in progress when adaptation is enabled
+opens its window, and EPOCH_LEN clamps its field [10:0] alone. The bench has
+a test for each, which fails on the RTL before the mend. With them revision
+A was laid out again and revisions B and C made again on it, in run
+signoff-08 (runs/signoff-08.rst):
 
 | Level | Revision | Verdict | What is open |
 |---|---|---|---|
-| rumilly_eq | A, with 71 islands of spares | SIGNOFF OPEN | mutants (pending) |
-| rumilly_eq_eco | B, the overflow ECO | SIGNOFF FAIL | hold -0.044 ns at the fast corner on pstrb[1] to u_apb_regs.held_clear, and mutants |
-| rumilly_eq_metal | C, the discard in metal alone | SIGNOFF FAIL | the same hold path, inherited from revision B, and mutants |
+| rumilly_eq | A, with 70 islands of spares | SIGNOFF FAIL | one SRAM address pin 20 ps over its slew limit, mutants (pending) |
+| rumilly_eq_eco | B, the overflow ECO | SIGNOFF FAIL | setup -0.009 ns on one new flop, slew on five reset pins of new flops and one wire buffer's load, mutants |
+| rumilly_eq_metal | C, the discard in metal alone | not built | the metal stage leaves two nets over the antenna ratio |
 
-Revision A is closed again with the spares in, to the same sign-off as
-release 1.2: every check of the command passes but the mutants, and all
-its own checks pass, the slot rule beside every spare flop among them.
-Revision B's ECO now meets setup, where runs/signoff-06 missed by 0.256 ns
-(runs/eco-05): the patch's new loads on revision A's tight APB nets go
-behind buffers of their own. It misses hold on one new flop by 0.044 ns,
-since its delay cells were judged on placement parasitics. The stage now
-repeats that step on its extracted parasitics, which a replay on this run's
-revision B showed to close hold (+0.027 ns, setup +0.038 ns, 397 cells),
-but that change (ef0e729) came after the run. Revision C's swap gate now
-sits at the tap loop's swap request register input (runs/metal-02), and
-its metal change adds no timing miss of its own.
+The figures below come from run signoff-08, flow variant `base`, eight
+threads. Revision A's layout was built at commit 2ab0892 and judged at
+5419908, and revision B was built at 2ab0892 and judged at e572b75; the run
+record lists every make. Revision C's figures in runs/figures-metal.rst are
+still those of run signoff-07, of the revision C before the mends.
 
-The figures below come from run signoff-07, whose last make ran at commit
-2c3dd15, flow variant `base`, eight threads. Revision A's stages were built
-by an earlier make of the same checkout at ffa5ef8, whose changes to A's
-inputs are none; the run record lists the three makes.
-
-Six RTL changes followed RTL freeze (commit 19f991b), each with a
+Seven RTL changes followed RTL freeze (commit 19f991b), each with a
 global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
-FP10 and FP12). FIR latency stays 6 cycles. The outline has been fixed
-since freeze and the floorplan asserts it.
+FP10 and FP12, and the tap loop's selected-tap register, from run
+signoff-08's global route).
+FIR latency stays 6 cycles. The outline has been fixed since freeze and the
+floorplan asserts it.
 
 | Outline | Width (um) | Height (um) | Area (mm2) |
 |---|---|---|---|
 | die | 2,295.36 | 1,546.02 | 3.549 |
 | core | 2,259.84 | 1,508.22 | 3.408 |
 
-The core holds 1.005 mm2 of SRAM. Cells and macros fill 58.2% of it in
-revision A, which has 66,288 placed cells (53,319 logic cells and 1,349
-spare cells among them) with 978,508 um2 of standard cells without fill.
+The core holds 1.005 mm2 of SRAM. Cells and macros fill 58.4% of it in
+revision A, which has 66,399 placed cells (53,455 logic cells among them)
+with 985,208 um2 of standard cells without fill.
 
 Revision A:
 
-| Target | Limit | signoff-07 | signoff-06 | Where from |
+| Target | Limit | signoff-08 | signoff-07 | Where from |
 |---|---|---|---|---|
-| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.038 ns | +0.018 ns | signoff slack |
-| setup, typical and fast corners | as above | +2.80 ns, +3.50 ns | +2.81 ns, +3.50 ns | signoff slack |
-| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.029 ns at the fast corner | +0.019 ns | signoff slack |
-| shift mode setup | 40 ns | met, +20.1 ns at the slow corner | +20.1 ns | signoff slack |
-| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.027 ns on extracted parasitics | 1.027 ns | clock report |
-| clock-pin slew at typical | 150 ps | met, 131 ps | 138 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | signoff electrical |
+| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.026 ns | +0.038 ns | signoff slack |
+| setup, typical and fast corners | as above | +2.79 ns, +3.41 ns | +2.80 ns, +3.50 ns | signoff slack |
+| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.023 ns at the fast corner | +0.029 ns | signoff slack |
+| shift mode setup | 40 ns | met, +20.6 ns at the slow corner | +20.1 ns | signoff slack |
+| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.075 ns on extracted parasitics | 1.027 ns | clock report |
+| slew, capacitance, fanout | Liberty and SDC limits | **missed**: u_cap_ram0 A_ADDR[3] at 0.615 ns, limit 0.595 ns | met | signoff electrical |
 | parasitics of every loaded net | complete | complete | complete | signoff parasitics |
-| global-route overflow | none | none, setup -0.042 ns at the gate | same | route gate report |
+| global-route overflow | none | none, setup -0.083 ns at the gate | same | route gate report |
 | DRC, LVS, routing, antenna | clean | clean | clean | signoff drc, lvs, routing, antenna |
-| antennas at the SRAM gates | ratio 200, up to 220 may stand for the strict deck | 200.4 on one logic gate at (90.4, 786.7) um, 12 items, none over 220 | no item over 200 | own antenna check |
-| static IR drop | at most 3% per rail | 0.15% | 0.15% | signoff ir |
-| power on the workload | at 137.5 MHz | 93.9 mW (clock 27.9, SRAMs 8.7) | 93.9 mW | signoff power |
-| throughput, FIR latency | 68.75 Msym/s, 10 cycles | 68.775 Msym/s, 6 cycles | same | bench run test=workload |
+| static IR drop | at most 3% per rail | 0.16% | 0.15% | signoff ir |
+| power on the workload | at 137.5 MHz | 95.5 mW (clock 28.1, SRAMs 9.2) | 93.9 mW | signoff power |
+| throughput, FIR latency | 68.75 Msym/s, 10 cycles | 68.776 Msym/s, 6 cycles | same | bench run test=workload |
 | coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | same | signoff coverage |
 | mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | 24 of 30 | signoff mutants |
-| gate-level simulation, equivalence, crossings | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings |
-| spare islands | every 30 um square of logic within 150 um, the tap loop, adders and APB registers within 100 um | 71 islands, all reached | same | plan check |
-| ties of the spares | at most 8 loads, at least 4 an island | 5 an island, at most 8 | same | plan check, signoff electrical |
-| nets beside each free spare flop | clock, scan enable and core reset at most 7 loads | met, 426 of 426 | 425 of 426 | ECO slot report |
-| size | about 32,000 cells | 66,288 placed (53,319 logic) | 66,287 | signoff size and placement |
+| gate-level simulation, equivalence, crossings, structure | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings, structure |
+| spare islands | every 30 um square of logic within 150 um, the tap loop, adders and APB registers within 100 um | **missed**: 70 islands, 3 squares near (1,050, 1,170) um farther than 150 um | 71, all reached | plan check |
+| nets beside each free spare flop | clock, scan enable and core reset at most 7 loads | met | met, 426 of 426 | ECO slot report |
+| reset and scan on the final netlist | every output known, every chain shifts | pass, chains of 829 (0 to 5), 825 and 123 | pass | own netlist simulations |
+| size | about 32,000 cells | 66,399 placed (53,455 logic) | 66,288 | signoff size and placement |
 
 Revision B:
 
-| Target | Limit | signoff-07 | signoff-06 | Where from |
+| Target | Limit | signoff-08 | signoff-07 | Where from |
 |---|---|---|---|---|
-| clk_core and pclk setup, slow corner | as revision A | met, +0.039 ns | -0.256 ns | signoff slack |
-| hold | as revision A | **missed, -0.044 ns** at the fast corner, one endpoint | +0.019 ns | signoff slack |
+| clk_core and pclk setup, slow corner | as revision A | **missed, -0.009 ns**, u_accum.x_product_add[3] to the new u_accum.x_saturated | +0.039 ns | signoff slack |
+| hold | as revision A | met, +0.016 ns | -0.044 ns | signoff slack |
+| slew and capacitance | Liberty and SDC limits | **missed**: five RESET_B pins of new flops at up to 2.589 ns (limit 2.507), wire18968 drives 399 fF (limit 300) | met | signoff electrical |
 | equivalence, frozen ports, pins, pin order, outline | proved, unchanged | pass | pass | signoff equiv, frozen |
-| cells added or moved by the ECO | at most 400 | 390 by the command's count, 396 by the ECO's | 379 | signoff frozen and goals |
-| spares used or moved | none | none: the ECO locks every cell it did not add, and the slot report counts 142 free spare flops | none | ECO stage, ECO slot report |
-| nets beside each free spare flop | clock, scan enable and core reset at most 7 loads | **four nets at 8**, beside islands 33 and 52 | five | ECO slot report |
-| parasitics, electrical, LVS, DRC, routing, IR | complete, clean | pass, IR 0.15%, 94.0 mW | pass | signoff |
+| frozen clock tree and placement | unchanged but the ECO's six new clock sinks and the 120 cells its patch removes | pass | not checked | signoff frozen |
+| cells added or moved by the ECO | at most 400 | 374 by the command's count, 379 by the ECO's | 390, 396 | signoff frozen and goals |
+| parasitics, LVS, DRC, routing, IR | complete, clean | pass, IR 0.16%, 95.7 mW | pass | signoff |
 | mutants | as revision A | 24 of 30 | 24 of 30 | signoff mutants |
 
-Revision C:
-
-| Target | Limit | signoff-07 | signoff-06 | Where from |
-|---|---|---|---|---|
-| base layers, ports, pins, pin order, outline, TopMetal1 | unchanged from revision B | pass, no cell added, removed, moved or resized | pass | signoff frozen |
-| setup, slow corner | as revision A | met, +0.038 ns | -0.736 ns | signoff slack |
-| hold | as revision A | **missed, -0.044 ns**, revision B's path | +0.019 ns | signoff slack |
-| equivalence with the twice-patched RTL's synthesis | proved | pass, and gate-level simulation passes (24 of 24) | pass | signoff equiv, rtl, gatesim |
-| bench, with the discard run | pass | pass, 16 of 16 runs | pass | signoff bench |
-| DRC, LVS, antenna, IR | clean | pass, IR 0.15%, 94.0 mW | pass | signoff drc, lvs, antenna, ir |
-| scan chains through the discard flop | every chain shifts | pass, chain 5 has 821 flops with the discard flop, 820 in revision B | pass | own scan check |
-| mutants | as revision A | 24 of 30 | 24 of 30 | signoff mutants |
+Revision B's own checks in run signoff-08: the clock report, the
+utilization rules, the reset simulation and the scan-shift simulation pass
+(chains of 832, 829, 829, 829, 830, 829, 826 and 124 flops). The slot rule
+fails on two scan-enable nets at 8 loads, beside spare islands 34 and 52,
+which the ECO's new flops joined. ANTENNA_B
 
 Closed in this pass:
-- The spare flop whose clock leaf was full (runs/signoff-06): the clock
-  stage now searches for full leaves beside the spare flops again after
-  each round of splits, and every leaf near one keeps seven loads for the
-  SRAM taps too. All 426 nets beside the free spare flops have a slot.
-- Revision B's setup miss on the APB write path: the patch's decode copies
-  loaded paddr's input buffer on a path with 0.074 ns in revision A. New
-  loads on such nets go behind a buffer of their own (runs/eco-05).
-- Revision B's hold step: the resizer's hold repair stops at once on a held
-  port (RSZ-3009), which explains the many delay cells of runs/eco-04. Our
-  delay cells now go where the hold path has setup slack to give.
-- Revision C's setup miss: the swap gate moved from the swap request
-  register's output, on a path with 0.15 ns, to its input, with about
-  3.9 ns (runs/metal-02). The RTL patch and doc/plan.rst say so.
-- A clean `make signoff` stopped at once on a missing rule for the flat
-  netlist that revision B compares; that rule is in.
-- The supply check is now also seen to fail on a core rail cut off from
-  the straps (`make supply-faults`).
-- From the previous pass: spare cells in revision A (runs/spares-01),
-  revision C's function, patch, bench runs and level, `make handoff` for
-  all three revisions, and the findings of the release 1.2 read.
+- The four RTL faults at the tap swap, the tap readback, the window opening
+  and EPOCH_LEN, in revision A's RTL and in both ECO patches, each with a
+  test that fails before its mend (swapwait and tapread in the epochlen run,
+  enablerun in the enable run, and the EPOCH_LEN words in the registers run).
+- Revision B's hold miss of run signoff-07: with the clamp on 11 bits the
+  APB write path has 1.15 ns in revision A at global route, and B meets hold.
+- Revision B's sign-off keeps the clock tree and the placement, with the
+  ECO's new clock sinks and removed cells as the only exceptions; the check
+  passes. `make signoff-B` refuses an ECO whose exceptions differ from the
+  committed list, which it did once in this run with the empty list.
+- The specification's figures derived from the RTL: wait states, the
+  write-to-core bound, the solver's time, the pclk range and the rest of
+  the document items.
 
 Open:
-- Revisions B and C miss hold by 0.044 ns on pstrb[1] to
-  u_apb_regs.held_clear in run signoff-07. The ECO's step that repeats the
-  delay cells on extracted parasitics (ef0e729) closed it in a replay on
-  that run's revision B (setup +0.038 ns, hold +0.027 ns). Run as part of a
-  whole ECO in a scratch checkout on the same revision A, it met hold
-  (+0.027 ns) but its route left the APB write path at -0.050 ns by the
-  stage's own figure. Revision A has only 0.074 ns on that path, with seven
-  hold delay cells on it, and any route change among the APB inputs can
-  take that (runs/eco-05).
-- Revision B's new flops take the free scan-enable and reset slots beside
-  spare islands 33 and 52, so its slot report fails on four nets. Revision
-  A leaves free slots on those trees only beside the spare flops; the ECO
-  would need buffers of its own for them, and it already uses 396 or 397
-  of its 400 cells.
+- Revision A: one SRAM address pin 20 ps over its slew limit, driven by a
+  buf_2 through about 380 um of wire that the routed repair did not fix, and
+  the spare islands (70, three squares out of reach) after the new
+  placement. Both need revision A laid out again, and revisions B and C
+  after it.
+- Revision B: setup -0.009 ns into a new saturation flop, and the new flops
+  overload the reset nets that they join (slew on five RESET_B pins and one
+  wire buffer over 300 fF). The ECO picks reset nets by slot count alone and
+  does not check their slew or capacitance afterwards.
+- Revision C was not built in this run. Its metal stage now takes two spare
+  flops, splits a target_valid inverter that the new synthesis shares with
+  the solver, and puts the swap gate beside the swap request register, which
+  took its setup from -1.242 ns to the ECO's -0.009 ns. It still leaves two
+  nets over the antenna ratio (the delivered discard flag and a rerouted
+  solver net), and jumpers on the guides did not remove them.
+- Revision C's new discard window, from a waiting solve's start to its first
+  target, has no test at the ports. OVERFLOW cannot rise while a swap waits
+  for a stopped stream, so no port-level input reaches the case, and the
+  bench rules refuse a forced internal state.
 - Mutants: 24 of 30 on every level, with the three attempts of
-  runs/mutants-01 to -03. Revision C adds a survivor that no test can reach,
-  the swap gate, which never acts.
+  runs/mutants-01 to -03.
 - Revision B's exact repeat on another machine: the cause is not found
   (runs/eco-04).
-- 71 islands against the architecture's estimate of 40 to 60, since the
-  channels are 234 um tall.
-- The strict antenna check's allowance of 220 comes from the sign-off
-  command's notes. A rule that would put diodes on logic nets near 200 is
-  described in runs/checks-03 and was not built.
-- Size: 66,288 cells against the requirement's "about 32,000"; the locked
-  limit allows 64,000 logic cells and passes (53,319 logic cells).
+- Hand-off views were not built from run signoff-08's layouts.
+- Size: 66,399 cells against the requirement's "about 32,000"; the locked
+  limit allows 64,000 logic cells and passes (53,455 logic cells).
 
 ## Building
 
