@@ -755,10 +755,11 @@ adder, which serve both banks) and the APB register file, each within
 the most squares still open, away from the pin-edge strips and ECO areas
 where any other square will do, and islands made redundant by later ones go
 again. The construction counts a cell also in the squares that a move of
-10 um would take it to, and aims at 145 um, which leaves room for
-legalization and repair. The channels are 234 um tall, so an island covers
-only about 190 um of a channel's length, and the placement gives 71 islands
-of 19 cells, 1,349 cells in all, about 2% of the placed cells.
+10 um would take it to, and aims at 110 um, which leaves room for
+legalization and repair, and for the logic that they put in squares that
+were empty at global placement, such as those of the SRAM strips. The
+placement gives 98 islands of 19 cells, 1,862 cells in all, about 3% of the
+placed cells.
 
 A spare flop can only be used if its clock, scan enable and reset can be
 reached in metal within the fanout limit. The core reset and scan-enable

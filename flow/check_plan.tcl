@@ -290,7 +290,7 @@ rule scan_flops [expr { $plain == 0 && $scan > 0 }] "$scan scan flops, $plain fl
 # within 100 um.
 # The island count that the placement gives at revision A, as the plan
 # states it
-set plan(spare_islands) 71
+set plan(spare_islands) 98
 source $::env(FLOW_DIR)/spares.tcl
 set island_cells [dict create]
 foreach inst [$block getInsts] {

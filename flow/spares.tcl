@@ -31,7 +31,7 @@ set spare_targets {
 set spare_reach 150.0
 set spare_target_reach 100.0
 set spare_tie_loads 8
-set spare_margin 5.0
+set spare_margin 40.0
 set spare_spread 10.0
 set spare_bin 30.0
 
@@ -107,7 +107,9 @@ proc spare_logic_bins { { spread 0.0 } } {
 # Island centres, each {x y}, targets first
 # The logic is binned at 30 um, each cell also in the squares that a move of
 # 10 um would take it to. A bin counts as reached when its centre lies within
-# the reach less 5 um, which leaves room for the islands' own legalization.
+# the reach less 40 um, which leaves room for the islands' own legalization
+# and for logic that repair and legalization put in squares empty at global
+# placement, such as the SRAM strips.
 # Islands stand on bins with logic.
 proc spare_island_sites { } {
   global spare_targets spare_reach

@@ -165,14 +165,14 @@ Verdict: FAIL.
      - missing
      - 0
    * - clock_report.txt
-     - missing
+     - pass
      - 0
    * - eco_slots.txt
-     - missing
-     - 0
+     - fail
+     - 1
    * - utilization.txt
-     - missing
+     - pass
      - 0
    * - antenna_strict.txt
-     - missing
+     - pass
      - 0

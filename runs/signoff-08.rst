@@ -142,7 +142,8 @@ netlist simulations, the scan chains shifting 832, 829, 829, 829, 830, 829,
    FAIL spare_slots                over 7 loads: spare_52_flop_1 scan_enable fanout_scan_en_0_219_net (8), spare_52_flop_0 scan_enable fanout_scan_en_0_219_net (8), spare_34_flop_1 scan_enable fanout_scan_en_0_23_net (8), spare_34_flop_0 scan_enable fanout_scan_en_0_23_net (8)
 
 as in run signoff-07: the new flops take the only free slots of those
-scan-enable nets. ANTENNA_B_RECORD
+scan-enable nets. The strict antenna check passes
+with 8 items between 200 and 220, as on revision A.
 
 Revision C
 ----------

@@ -36,8 +36,8 @@ taps wait until the previous set has been swapped into the FIR, TAP[i] reads
 the FIR's active set, a known run in progress when adaptation is enabled
 opens its window, and EPOCH_LEN clamps its field [10:0] alone. The bench has
 a test for each, which fails on the RTL before the mend. With them revision
-A was laid out again and revisions B and C made again on it, in run
-signoff-08 (runs/signoff-08.rst):
+A was laid out again, revision B made again on it and revision C's metal
+stage run on that, in run signoff-08 (runs/signoff-08.rst):
 
 | Level | Revision | Verdict | What is open |
 |---|---|---|---|
@@ -51,8 +51,15 @@ threads. Revision A's layout was built at commit 2ab0892 and judged at
 record lists every make. Revision C's figures in runs/figures-metal.rst are
 still those of run signoff-07, of the revision C before the mends.
 
-Seven RTL changes followed RTL freeze (commit 19f991b), each with a
-global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
+Commits after the run change revision A's flow: the spare islands are
+placed with 40 um of margin on their reach instead of 5 um, which gives 98
+islands at placement and meets the reach rule that run signoff-08 missed.
+That placement has passed the plan check, the plan check's faults and the
+early sign-off, and has not been routed, so the layout figures below are
+those of the flow at 2ab0892.
+
+Besides the four mends, seven RTL changes followed RTL freeze (commit
+19f991b), each with a global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
 FP10 and FP12, and the tap loop's selected-tap register, from run
 signoff-08's global route).
 FIR latency stays 6 cycles. The outline has been fixed since freeze and the
@@ -108,7 +115,8 @@ Revision B's own checks in run signoff-08: the clock report, the
 utilization rules, the reset simulation and the scan-shift simulation pass
 (chains of 832, 829, 829, 829, 830, 829, 826 and 124 flops). The slot rule
 fails on two scan-enable nets at 8 loads, beside spare islands 34 and 52,
-which the ECO's new flops joined. ANTENNA_B
+which the ECO's new flops joined. The strict antenna check
+passes, with 8 items between 200 and 220, as in revision A.
 
 Closed in this pass:
 - The four RTL faults at the tap swap, the tap readback, the window opening
@@ -127,10 +135,10 @@ Closed in this pass:
 
 Open:
 - Revision A: one SRAM address pin 20 ps over its slew limit, driven by a
-  buf_2 through about 380 um of wire that the routed repair did not fix, and
-  the spare islands (70, three squares out of reach) after the new
-  placement. Both need revision A laid out again, and revisions B and C
-  after it.
+  buf_2 through about 380 um of wire that the routed repair did not fix.
+  The spare islands of run signoff-08 (70, three squares out of reach) are
+  mended in the flow (98 islands at placement) but not routed. Both need
+  revision A laid out again, and revisions B and C after it.
 - Revision B: setup -0.009 ns into a new saturation flop, and the new flops
   overload the reset nets that they join (slew on five RESET_B pins and one
   wire buffer over 300 fF). The ECO picks reset nets by slot count alone and
