@@ -198,7 +198,9 @@ What was not run or not met
   run stopped at the plan check, so the clock report, slot report,
   utilization, netlist simulations and strict antenna check were run one by
   one after it; all of them pass (the strict antenna check with 8 items
-  between 200 and 220).
+  between 200 and 220). After the run, a reach margin of 40 um for the
+  islands (92163c4) gives 98 islands at placement and passes the plan check
+  there; that placement was not routed or judged.
 - Revision B misses setup by 9 ps and the slew and capacitance limits on
   the reset nets of its new flops.
 - The mutants stay at 24 of 30 on revisions A and B.
