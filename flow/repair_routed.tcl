@@ -76,6 +76,54 @@ proc clean { figures } {
   return [expr { $setup >= 0.0 && $hold >= 0.0 && $slew == 0 && $capacitance == 0 && $antennas == 0 }]
 }
 
+# Macro inputs over their slew limit
+# repair_design works from estimated wires, and in run signoff-08 it left an
+# SRAM address pin 20 ps over the macro's 0.595 ns limit, at the end of a
+# 380 um net from a two-drive buffer. Each macro input that the last
+# extraction shows over its limit gets a buffer of its own just outside the
+# macro, so that the long wire ends on a standard cell's input.
+proc macro_slew_pins { } {
+  utl::teeStringBegin
+  report_check_types -violators -max_slew -verbose
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $log] {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+    if { $inst != "NULL" && [[$inst getMaster] isBlock] && [lsearch -exact $pins $name] < 0 } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+proc buffer_macro_pins { pins round } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $pins {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+    set term [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+    set pin [$term getBBox]
+    set macro [$inst getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set gap [expr { 2 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
+    # the side nearest the pin
+    set sides [list [list [expr { $y - [$macro yMin] }] $x [expr { [$macro yMin] - $gap }]] \
+      [list [expr { [$macro yMax] - $y }] $x [expr { [$macro yMax] + $gap }]] \
+      [list [expr { $x - [$macro xMin] }] [expr { [$macro xMin] - $gap }] $y] \
+      [list [expr { [$macro xMax] - $x }] [expr { [$macro xMax] + $gap }] $y]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] depth bx by
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
+      -location [list [microns $bx] [microns $by]] \
+      -buffer_name macro_pin_buffer_${round}_$count -net_name macro_pin_net_${round}_$count
+    puts "Routed repair round $round: buffer for $name"
+    incr count
+  }
+  return $count
+}
+
 # Net signatures
 # A net whose pins changed or moved loses its detailed wires, so that the
 # incremental route redoes it.
@@ -105,6 +153,7 @@ set best_db $::env(RESULTS_DIR)/5_2_route.odb
 set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3 }]
 for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   set before [net_signatures]
+  set macro_pins [macro_slew_pins]
   remove_fillers
   global_route -start_incremental
 
@@ -113,6 +162,7 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   # extraction, which found up to 0.37 pF on nets it had repaired to the
   # 0.30 pF limit, 23% over. The margins of 25% cover that gap.
   repair_design -slew_margin 25 -cap_margin 25
+  buffer_macro_pins $macro_pins $round
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
   legalize
