@@ -20,6 +20,10 @@ from eco_logic import CONST0, CONST1, MASK
 
 FLOP = "sg13g2_sdfrbpq_1"
 FANOUT_LIMIT = 8
+# A clock, scan-enable or reset net beside a spare flop keeps one slot free
+# for a metal-only change (the plan's slot rule), so new flops fill such a
+# net only to this count where another is at hand.
+SLOT_LIMIT = FANOUT_LIMIT - 1
 # Longest reach of a new cell's output without a buffer, in database units.
 # The flag's terms now start at flops, so only slew and capacitance bound
 # it, and a size-1 gate meets those to about 1 mm. Every buffer counts
@@ -216,18 +220,29 @@ class Reuse:
         self.matches = []
         self.copies = {}
 
-    def nearest(self, nets, near):
-        usable = [n for n in nets if self.patch.fanout(n) < FANOUT_LIMIT] or nets
-        return min(usable, key=lambda n: (distance(self.patch.driver_place(n), near), n))
+    def nearest(self, nets, near, limit=FANOUT_LIMIT):
+        usable = ([n for n in nets if self.patch.fanout(n) < limit]
+                  or [n for n in nets if self.patch.fanout(n) < FANOUT_LIMIT] or nets)
+        if limit == FANOUT_LIMIT:
+            return min(usable, key=lambda n: (distance(self.patch.driver_place(n), near), n))
+        return min(usable, key=lambda n: (self.pin_distance(n, near), n))
 
-    def find(self, value, near, net):
+    def pin_distance(self, net, near):
+        """Distance to the net's nearest placed pin, where a new load joins
+        its wire."""
+        points = [self.patch.driver_place(net)]
+        points += [self.patch.place(load) for load, _ in self.patch.loads.get(net, [])
+                   if load in self.patch.places]
+        return min((distance(point, near) for point in points if point), default=1 << 40)
+
+    def find(self, value, near, net, limit=FANOUT_LIMIT):
         if value in (0, MASK):
             return None
         node = self.eco.node(net)
         nets = [n for n in self.by_value.get(value, []) if (node, self.db.node(n)) not in self.bans]
         if not nets:
             return None
-        found = self.nearest(nets, near)
+        found = self.nearest(nets, near, limit)
         if (node, self.db.node(found)) not in self.trusted:
             self.matches.append((net, found))
         return found
@@ -242,9 +257,13 @@ class Reuse:
         self.patch.cell("sg13g2_tiehi" if value else "sg13g2_tielo", {"L_HI" if value else "L_LO": output}, "tie")
         return output
 
-    def copy(self, net, near, leaves):
-        """A database net with the function of an ECO-netlist net."""
-        if net in self.copies:
+    def copy(self, net, near, leaves, own=False):
+        """A database net with the function of an ECO-netlist net. With own,
+        the net is looked up again for this place and keeps a slot where it
+        can: the new flops share one reset net in the ECO netlist, and the copy
+        found for the first of them had put all five on one buffer 400 um
+        from some of them (399 fF on its output in run signoff-08)."""
+        if net in self.copies and not own:
             return self.copies[net]
         leaf = self.eco.leaf_name(net)
         if leaf is not None and leaf in leaves:
@@ -252,7 +271,7 @@ class Reuse:
         elif net in ("1'b0", "1'b1") or self.eco.node(net) in (CONST0, CONST1):
             found = self.constant(self.eco.node(net) == CONST1 if net not in ("1'b0", "1'b1") else net == "1'b1", near)
         else:
-            found = self.find(self.eco.value(net), near, net)
+            found = self.find(self.eco.value(net), near, net, SLOT_LIMIT if own else FANOUT_LIMIT)
             if found is None:
                 if leaf is not None:
                     raise RuntimeError("no database net for the cut point %s" % leaf)
@@ -300,6 +319,17 @@ def saturation(patch, db):
     q = lambda name: flop_pin(db, name, "Q")
     first_inverted = {}
     terms = {}
+    # The flag gates sit beside bit 31, up to 900 um from the add registers
+    # that enable them, so each add register's output gets one buffer of its
+    # own beside the register to drive that wire.
+    add_buffers = {}
+
+    def add_buffer(name):
+        if name not in add_buffers:
+            net = patch.gate("sg13g2_buf_4", {"A": q(name)}, "sat_add_buffer", patch.place(db.register_of[name]))
+            patch.fixed.add(patch.driver_of(net))
+            add_buffers[name] = net
+        return add_buffers[name]
     for lane, spec in LANES.items():
         flops = [spec["flops"] % bit for bit in spec["bits"]]
         sums = [flop_pin(db, flop, "D") for flop in flops]
@@ -324,7 +354,9 @@ def saturation(patch, db):
                     patch.move(db.register_of[flop], "D",
                                gate("sg13g2_or2_1", {"A": bit_sum, "B": set_high}, "bit"))
             flag = gate("sg13g2_o21ai_1", {"A1": either_n, "A2": late[1], "B1": both_n}, "flag")
-            terms[lane] = gate("sg13g2_nand2_1", {"A": q(POWER_ADD), "B": flag}, "flag_n")
+            terms[lane] = gate("sg13g2_nand2_1", {"A": add_buffer(POWER_ADD), "B": flag}, "flag_n")
+            for net in (flag, terms[lane]):
+                patch.fixed.add(patch.driver_of(net))
             continue
 
         # Signed: both signs 0 and bit 31 set is positive overflow, both
@@ -348,8 +380,19 @@ def saturation(patch, db):
         # Saturating write of this lane for the flag, active low: a write
         # whose signs agree and whose bit 31 differs from them
         flipped = gate("sg13g2_xor2_1", {"A": late[1], "B": old}, "sign_flipped")
-        terms[lane] = gate("sg13g2_nand3_1", {"A": agree, "B": q(CROSS_ADD), "C": flipped}, "flag_n")
-    terms["hint"] = patch.place(db.register_of[LANES["re"]["flops"] % 31])
+        terms[lane] = gate("sg13g2_nand3_1", {"A": agree, "B": add_buffer(CROSS_ADD), "C": flipped}, "flag_n")
+        # The late term's gates stay beside the lane's bit 31, in every lane.
+        # Placed at the mean of their nets, the flag gate moved 260 um toward
+        # its early inputs, and the path from bit 31 to the flag's flop ran
+        # through 640 um of wire and missed setup by 9 ps (run signoff-08).
+        for net in (flipped, terms[lane]):
+            patch.fixed.add(patch.driver_of(net))
+        terms[lane + "_hint"] = hint
+    # The two lanes' bit 31 lie about 400 um apart, and their flags meet
+    # halfway between them.
+    (re_x, re_y), (im_x, im_y) = terms.pop("re_hint"), terms.pop("im_hint")
+    terms["hint"] = ((re_x + im_x) // 2, (re_y + im_y) // 2)
+    terms.pop("power_hint", None)
     return terms
 
 
@@ -523,10 +566,9 @@ def join_scan_chain(patch, db, flop, port, near, taken):
     previous = patch.pins_of(follower)["SCD"]
     patch.move(flop, "SCD", previous)
     patch.move(follower, "SCD", patch.pins_of(flop)["Q"])
-    enables = [net for net in patch.loads if any(pin == "SCE" for _, pin in patch.loads[net])
-               and net in db.driver and patch.fanout(net) < FANOUT_LIMIT]
-    if not enables:
-        enables = [net for net in patch.loads if any(pin == "SCE" for _, pin in patch.loads[net]) and net in db.driver]
+    enables = [net for net in patch.loads if any(pin == "SCE" for _, pin in patch.loads[net]) and net in db.driver]
+    enables = ([net for net in enables if patch.fanout(net) < SLOT_LIMIT]
+               or [net for net in enables if patch.fanout(net) < FANOUT_LIMIT] or enables)
     enable = min(enables, key=lambda n: distance(patch.driver_place(n), near))
     patch.move(flop, "SCE", enable)
     return "%s joins chain %s ahead of %s (position %d)" % (flop, chain, follower, position)
@@ -664,7 +706,9 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
     cross_near = terms["hint"]
     power_near = patch.place(db.register_of[LANES["power"]["flops"] % 31])
     cross_set = patch.gate("sg13g2_nand2_1", {"A": terms["re"], "B": terms["im"]}, "cross_saturated", cross_near)
+    patch.fixed.add(patch.driver_of(cross_set))
     power_set = patch.gate("sg13g2_inv_1", {"A": terms["power"]}, "power_saturated", power_near)
+    patch.fixed.add(patch.driver_of(power_set))
     for key, net, near in ((cross_key, cross_set, cross_near), (power_key, power_set, power_near)):
         instance = eco.register_of[key]
         patch.move(instance, "D", net)
@@ -692,7 +736,8 @@ def build(db, eco, places, cells, new, registers, changed, by_value, bans, trust
         patch.hints[instance] = near
         patch.fixed.add(instance)
         reset = eco.pin(instance, "RESET_B")
-        patch.move(instance, "RESET_B", reuse.copy(reset, near, leaves))
+        patch.move(instance, "RESET_B", reuse.copy(reset, near, leaves, own=True))
+        report.append("%s joins reset net %s" % (instance, patch.pins_of(instance)["RESET_B"]))
         port, _ = clock_root(eco, eco.pin(instance, "CLK"))
         report.append(join_clock_leaf(patch, db, instance, port, near))
         report.append(join_scan_chain(patch, db, instance, port, near, taken))

@@ -305,6 +305,10 @@ proc eco_remove { inst_name } {
 # cannot win back, since it may change only the new cells. The setup slack
 # of each net that the patch will load is read before the patch, and the new
 # loads of a net under the limit go behind one buffer beside its driver.
+# A new flop's reset pin is left on the reset net: the patch joins it where
+# that net already runs, and behind a buffer at a far driver the five new
+# flops' resets had drawn 400 um of wire from one small buffer (399 fF and
+# 2.59 ns of slew at the pins in run signoff-08).
 set isolate_slack_limit 0.5
 
 proc tight_patch_nets { path } {
@@ -352,7 +356,8 @@ proc isolate_new_loads { tight } {
     foreach term [$net getITerms] {
       if { [$term isOutputSignal] } {
         set driver [$term getInst]
-      } elseif { [$term isInputSignal] && [dict exists $::eco_created [[$term getInst] getName]] } {
+      } elseif { [$term isInputSignal] && [dict exists $::eco_created [[$term getInst] getName]]
+                 && [[$term getMTerm] getName] != "RESET_B" } {
         lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
         set first [$term getInst]
       }
