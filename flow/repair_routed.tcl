@@ -124,6 +124,110 @@ proc buffer_macro_pins { pins round } {
   return $count
 }
 
+# Weak drivers on failing paths
+# repair_timing may only size and swap on the routed database, and the
+# kit's o21ai, a22oi and xnor2 have a single size, so a path that a
+# one-drive cell of those slows on a long net stays short. In the layout of
+# 8594966 two butterfly endpoints missed by 0.03 ns behind an a22oi_1 and
+# an xnor2_1 of 0.67 ns each, on 50 and 30 fF. On each path that the last
+# extraction shows
+# failing, the slowest stage whose driver is of size 1 and takes over
+# 0.4 ns hands its loads to a buffer beside it. The buffers go in after the
+# round's timing repair, which would otherwise time the driver on the whole
+# extracted wire with the buffer added to it.
+proc weak_driver_nets { } {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    set worst ""
+    set worst_delay 0.4
+    set previous_arrival ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { $previous_arrival != "" && [get_property $pin direction] == "output" } {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set delay [expr { $arrival - $previous_arrival }]
+        if { [string match *_1 $cell] && $delay > $worst_delay } {
+          set worst $pin
+          set worst_delay $delay
+        }
+      }
+      set previous_arrival $arrival
+    }
+    if { $worst != "" } {
+      set net [get_nets -of_objects $worst]
+      if { [lsearch -exact $nets [get_full_name $net]] < 0 } {
+        lappend nets [get_full_name $net]
+        puts [format "weak driver %s (%s), %.3f ns" [get_full_name $worst] \
+          [get_property [get_cells -of_objects $worst] ref_name] $worst_delay]
+      }
+    }
+  }
+  return $nets
+}
+proc buffer_weak_drivers { nets round } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        lassign [[$term getInst] getLocation] x y
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name weak_driver_buffer_${round}_$count -net_name weak_driver_net_${round}_$count
+    incr count
+  }
+  return $count
+}
+
+# Overloaded drivers
+# A net whose driver the extraction shows over its capacitance limit, or
+# whose load pin is over its slew limit other than at a macro, gets an
+# eight-drive buffer beside its driver that takes all its loads.
+proc overloaded_nets { macro_pins } {
+  set nets {}
+  foreach kind {max_slew max_capacitance} {
+    utl::teeStringBegin
+    report_check_types -violators -$kind -verbose
+    set log [utl::teeStringEnd]
+    foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $log] {
+      if { [lsearch -exact $macro_pins $name] >= 0 } {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if { [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+        puts "overloaded net $net at $name"
+      }
+    }
+  }
+  return $nets
+}
+proc buffer_overloaded_drivers { nets round } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        lassign [[$term getInst] getLocation] x y
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name overload_buffer_${round}_$count -net_name overload_net_${round}_$count
+    incr count
+  }
+  return $count
+}
+
 # Net signatures
 # A net whose pins changed or moved loses its detailed wires, so that the
 # incremental route redoes it.
@@ -154,6 +258,8 @@ set rounds [expr { [info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REP
 for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   set before [net_signatures]
   set macro_pins [macro_slew_pins]
+  set weak_nets [weak_driver_nets]
+  set overloaded [overloaded_nets $macro_pins]
   remove_fillers
   global_route -start_incremental
 
@@ -161,10 +267,22 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   # The nets it changes are estimated from placement until the next
   # extraction, which found up to 0.37 pF on nets it had repaired to the
   # 0.30 pF limit, 23% over. The margins of 25% cover that gap.
-  repair_design -slew_margin 25 -cap_margin 25
+  # Only the first round runs repair_design. It also splits every net over
+  # the fanout limit of 8, which antenna diodes push there after routing,
+  # and in the layout of 8594966 such splits put a one-drive buffer on
+  # 150 fF in a FIR path and took setup from -0.459 to -0.510 ns (first
+  # round) and from -0.028 to -0.500 ns (second round) after extraction.
+  # Later rounds buffer the drivers that the extraction shows over their
+  # limits instead.
+  if { $round == 1 && [lindex $best 2] + [lindex $best 3] > [llength $macro_pins] } {
+    repair_design -slew_margin 25 -cap_margin 25
+  } elseif { $round > 1 } {
+    buffer_overloaded_drivers $overloaded $round
+  }
   buffer_macro_pins $macro_pins $round
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
+  buffer_weak_drivers $weak_nets $round
   legalize
 
   # Incremental route
