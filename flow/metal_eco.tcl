@@ -261,6 +261,12 @@ proc deliver { source name x y } {
         set buffer_error $error
       }
     }
+    # Where no free spare buffer lies a half hop nearer, the last stretch
+    # of up to 300 um is driven directly.
+    if { $buffer == "NULL" && $best_distance <= 2 * $::delivery_hop } {
+      record_line [format "  %s: no spare buffer a half hop nearer, %.0f um driven directly" $name $best_distance]
+      break
+    }
     if { $buffer == "NULL" } {
       error "no spare buffer on the way for $name"
     }
