@@ -1,4 +1,6 @@
-# Written by flow/eco.tcl from the ECO's own cell comparison.
+# Written by flow/eco.tcl (write_frozen_exceptions) as
+# build/flow/reports/ihp-sg13g2/rumilly_eq/eco/frozen_exceptions.toml and copied
+# here from the run of record. make signoff-B stops when the two differ.
 [frozen]
 reason = "The 6 flops that the ECO adds join existing clock leaves as new sinks, and the 120 cells that it removes are the logic that the patch replaces."
 except = [
