@@ -179,7 +179,7 @@ KLayout's module.
 | `make cts` | clock trees, gate drivers, leaves split beside the spare flops, SRAM taps, setup and hold repair |
 | `make grt` | antenna cells at the SRAM inputs that no tie cell drives, global route, repair in order, the detailed-route verdict |
 | `make route` | fill and detailed route with antenna repair |
-| `make repair` | up to three rounds of extraction, repair at three corners and incremental route on the routed database, kept while a round improves |
+| `make repair` | up to three rounds of extraction, repair at three corners, buffers at macro inputs over their slew limit, at slow single-size drivers on failing paths and at overloaded nets, and incremental route on the routed database, kept while a round improves |
 | `make final` | final database, DEF, netlist and SDC, with the supply check |
 | `make gds` | the GDS, streamed by ORFS through KLayout |
 | `make check` | cell counts (spares apart), density by region and the plan check with the spare islands |
