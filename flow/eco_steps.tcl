@@ -305,11 +305,14 @@ proc eco_remove { inst_name } {
 # cannot win back, since it may change only the new cells. The setup slack
 # of each net that the patch will load is read before the patch, and the new
 # loads of a net under the limit go behind one buffer beside its driver.
+# The limit was 0.5 ns until run signoff-09, where two decode copies on a
+# nor2_1 of the APB write decode, whose net had at least 0.5 ns, cost its
+# path at least 0.57 ns and left revision B at -0.070 ns.
 # A new flop's reset pin is left on the reset net: the patch joins it where
 # that net already runs, and behind a buffer at a far driver the five new
 # flops' resets had drawn 400 um of wire from one small buffer (399 fF and
 # 2.59 ns of slew at the pins in run signoff-08).
-set isolate_slack_limit 0.5
+set isolate_slack_limit 1.0
 
 proc tight_patch_nets { path } {
   global isolate_slack_limit
