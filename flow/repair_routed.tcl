@@ -165,7 +165,8 @@ proc weak_driver_nets { } {
   }
   return $nets
 }
-proc buffer_weak_drivers { nets round } {
+# Each net's loads go behind one buffer beside its driver.
+proc buffer_drivers { nets cell prefix round } {
   set block [ord::get_db_block]
   set count 0
   foreach name $nets {
@@ -178,8 +179,8 @@ proc buffer_weak_drivers { nets round } {
         lassign [[$term getInst] getLocation] x y
       }
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [microns $x] [microns $y]] \
-      -buffer_name weak_driver_buffer_${round}_$count -net_name weak_driver_net_${round}_$count
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name ${prefix}_buffer_${round}_$count -net_name ${prefix}_net_${round}_$count
     incr count
   }
   return $count
@@ -208,26 +209,6 @@ proc overloaded_nets { macro_pins } {
   }
   return $nets
 }
-proc buffer_overloaded_drivers { nets round } {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      continue
-    }
-    foreach term [$net getITerms] {
-      if { [$term isOutputSignal] } {
-        lassign [[$term getInst] getLocation] x y
-      }
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list [microns $x] [microns $y]] \
-      -buffer_name overload_buffer_${round}_$count -net_name overload_net_${round}_$count
-    incr count
-  }
-  return $count
-}
-
 # Net signatures
 # A net whose pins changed or moved loses its detailed wires, so that the
 # incremental route redoes it.
@@ -277,12 +258,12 @@ for { set round 1 } { $round <= $rounds && ![clean $best] } { incr round } {
   if { $round == 1 && [lindex $best 2] + [lindex $best 3] > [llength $macro_pins] } {
     repair_design -slew_margin 25 -cap_margin 25
   } elseif { $round > 1 } {
-    buffer_overloaded_drivers $overloaded $round
+    buffer_drivers $overloaded sg13g2_buf_8 overload $round
   }
   buffer_macro_pins $macro_pins $round
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone" -setup_margin 0.02
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
-  buffer_weak_drivers $weak_nets $round
+  buffer_drivers $weak_nets sg13g2_buf_4 weak_driver $round
   legalize
 
   # Incremental route
