@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit e572b75.
+Written by flow/figures.py from the sign-off report and the own checks of commit ca4306d.
 Verdict: FAIL.
 
 .. list-table::
@@ -86,8 +86,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - electrical
-     - fail
-     - 8
+     - pass
+     - 0
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66658
+     - 67211
    * - cell_area_um2
-     - 988733.6928
+     - 997725.8592
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.485177716484664
+     - 58.74900636201522
    * - setup_slack_ns
-     - -0.008849
+     - -0.067269
    * - hold_slack_ns
-     - 0.01594
+     - 0.035225
    * - clock_latency_ns
-     - 2.5058259417643005
+     - 2.5311639426257755
    * - clock_skew_ns
-     - 0.7573729999999999
+     - 0.8777969999999997
    * - port_skew_ns
-     - 0.23376494176430063
+     - 0.28769194262577535
    * - clock_slew_ps
-     - 49.944
+     - 66.27
    * - wire_length_um
-     - 3684665.055
+     - 3696545.595
    * - vias
-     - 453296
+     - 455502
    * - router_violations
      - 0
    * - power_mw
-     - 95.65004375071409
+     - 96.27277269702758
    * - ir_drop_pct
-     - 0.16249999999999137
+     - 0.1699166666666585
    * - ir_drop_mv
-     - 1.9499999999998963
+     - 2.038999999999902
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - eco_slots.txt
-     - fail
-     - 1
+     - pass
+     - 0
    * - utilization.txt
      - pass
      - 0

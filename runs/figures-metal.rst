@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 2c3dd15.
+Written by flow/figures.py from the sign-off report and the own checks of commit ca4306d.
 Verdict: FAIL.
 
 .. list-table::
@@ -81,7 +81,7 @@ Verdict: FAIL.
      - 0
    * - slack
      - fail
-     - 2
+     - 1
    * - clocks
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66564
+     - 67211
    * - cell_area_um2
-     - 982183.7088
+     - 997725.8592
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.29300229066438
+     - 58.74900636201522
    * - setup_slack_ns
-     - 0.038412
+     - -0.067494
    * - hold_slack_ns
-     - -0.043689
+     - 0.035222
    * - clock_latency_ns
-     - 2.444587829787234
+     - 2.5328435124009645
    * - clock_skew_ns
-     - 0.6279539999999999
+     - 0.8887749999999999
    * - port_skew_ns
-     - 0.16737582978723387
+     - 0.28732851240096435
    * - clock_slew_ps
-     - 131.48499999999999
+     - 66.27
    * - wire_length_um
-     - 3563037.47
+     - 3700098.95
    * - vias
-     - 452838
+     - 455680
    * - router_violations
      - 0
    * - power_mw
-     - 94.013708296624
+     - 96.2937718944377
    * - ir_drop_pct
-     - 0.14933333333333465
+     - 0.17099999999999524
    * - ir_drop_mv
-     - 1.7920000000000158
+     - 2.0519999999999428
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - eco_slots.txt
-     - fail
-     - 1
+     - pass
+     - 0
    * - utilization.txt
      - pass
      - 0

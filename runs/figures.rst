@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 5419908.
-Verdict: FAIL.
+Written by flow/figures.py from the sign-off report and the own checks of commit 3de8b70.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +86,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - electrical
-     - fail
-     - 2
+     - pass
+     - 0
    * - sdc
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 66399
+     - 66951
    * - cell_area_um2
-     - 985208.3136
+     - 994196.8512
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.38174368535757
+     - 58.645465862508175
    * - setup_slack_ns
-     - 0.025649
+     - 0.031565
    * - hold_slack_ns
-     - 0.023423
+     - 0.035222
    * - clock_latency_ns
-     - 2.5068692893602345
+     - 2.530634211070874
    * - clock_skew_ns
-     - 0.7569269999999997
+     - 0.880115
    * - port_skew_ns
-     - 0.2334582893602346
+     - 0.2874182110708743
    * - clock_slew_ps
-     - 49.944
+     - 66.27
    * - wire_length_um
-     - 3636741.84
+     - 3649310.21
    * - vias
-     - 450153
+     - 452429
    * - router_violations
      - 0
    * - power_mw
-     - 95.53436053541749
+     - 96.15415794978888
    * - ir_drop_pct
-     - 0.16249999999999137
+     - 0.17008333333332998
    * - ir_drop_mv
-     - 1.9499999999998963
+     - 2.0409999999999595
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +162,8 @@ Verdict: FAIL.
      - Status
      - Failed rules
    * - plan_check.txt
-     - fail
-     - 2
+     - pass
+     - 0
    * - clock_report.txt
      - pass
      - 0
