@@ -42,6 +42,39 @@ on the new revision A. The makes:
        ``make handoff-B`` and ``make handoff-C`` (handoff-A ran at 3de8b70)
      - revisions B and C judged, hand-off views built
 
+Against run signoff-08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-08
+     - signoff-09
+   * - revision A verdict
+     - FAIL (one SRAM address slew), mutants open
+     - OPEN, mutants only
+   * - revision A setup, hold
+     - +0.026 ns, +0.023 ns
+     - +0.032 ns, +0.035 ns
+   * - spare islands at placement
+     - 70, three squares out of reach
+     - 98, all reached
+   * - revision B setup
+     - -0.009 ns, saturation flag
+     - -0.067 ns, APB write decode
+   * - revision B electrical
+     - five reset pins and one buffer over
+     - met
+   * - revision B cells added or moved (command)
+     - 374
+     - 375
+   * - revision C
+     - not built, two antenna nets
+     - FAIL on revision B's setup path alone
+   * - hand-off views
+     - not built
+     - built and checked for A, B and C
+
 Revision A
 ----------
 
