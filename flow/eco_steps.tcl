@@ -311,8 +311,12 @@ proc eco_remove { inst_name } {
 # A new flop's reset pin is left on the reset net: the patch joins it where
 # that net already runs, and behind a buffer at a far driver the five new
 # flops' resets had drawn 400 um of wire from one small buffer (399 fF and
-# 2.59 ns of slew at the pins in run signoff-08).
+# 2.59 ns of slew at the pins in run signoff-08). Its clock pin is left on
+# the leaf that the patch chose, since a buffer there would be a new cell in
+# the frozen clock tree. With the 1 ns limit a clock leaf's driver falls
+# under it (0.909 ns in the ECO stage of run signoff-10).
 set isolate_slack_limit 1.0
+set isolate_skip_pins {RESET_B CLK}
 
 proc tight_patch_nets { path } {
   global isolate_slack_limit
@@ -360,7 +364,7 @@ proc isolate_new_loads { tight } {
       if { [$term isOutputSignal] } {
         set driver [$term getInst]
       } elseif { [$term isInputSignal] && [dict exists $::eco_created [[$term getInst] getName]]
-                 && [[$term getMTerm] getName] != "RESET_B" } {
+                 && [[$term getMTerm] getName] ni $::isolate_skip_pins } {
         lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
         set first [$term getInst]
       }
