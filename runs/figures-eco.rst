@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit ca4306d.
-Verdict: FAIL.
+Written by flow/figures.py from the sign-off report and the own checks of commit 76d1233.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - slack
-     - fail
-     - 1
+     - pass
+     - 0
    * - clocks
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 67211
+     - 67228
    * - cell_area_um2
-     - 997725.8592
+     - 997849.2384
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,27 +129,27 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.74900636201522
+     - 58.75262628693373
    * - setup_slack_ns
-     - -0.067269
+     - 0.031572
    * - hold_slack_ns
-     - 0.035225
+     - 0.034996
    * - clock_latency_ns
-     - 2.5311639426257755
+     - 2.531321989662302
    * - clock_skew_ns
-     - 0.8777969999999997
+     - 0.8777970000000002
    * - port_skew_ns
-     - 0.28769194262577535
+     - 0.287678989662302
    * - clock_slew_ps
      - 66.27
    * - wire_length_um
-     - 3696545.595
+     - 3697947.4
    * - vias
-     - 455502
+     - 455498
    * - router_violations
      - 0
    * - power_mw
-     - 96.27277269702758
+     - 96.27242000910438
    * - ir_drop_pct
      - 0.1699166666666585
    * - ir_drop_mv

@@ -1,8 +1,8 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit ca4306d.
-Verdict: FAIL.
+Written by flow/figures.py from the sign-off report and the own checks of commit 76d1233.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ Verdict: FAIL.
      - pass
      - 0
    * - slack
-     - fail
-     - 1
+     - pass
+     - 0
    * - clocks
      - pass
      - 0
@@ -119,9 +119,9 @@ Verdict: FAIL.
    * - Figure
      - Value
    * - placed_cells
-     - 67211
+     - 67228
    * - cell_area_um2
-     - 997725.8592
+     - 997849.2384
    * - core_width_um
      - 2259.84
    * - core_height_um
@@ -129,31 +129,31 @@ Verdict: FAIL.
    * - core_area_um2
      - 3408335.8848
    * - utilisation_pct
-     - 58.74900636201522
+     - 58.75262628693373
    * - setup_slack_ns
-     - -0.067494
+     - 0.031471
    * - hold_slack_ns
-     - 0.035222
+     - 0.034925
    * - clock_latency_ns
-     - 2.5328435124009645
+     - 2.5326935132621426
    * - clock_skew_ns
-     - 0.8887749999999999
+     - 0.8907480000000003
    * - port_skew_ns
-     - 0.28732851240096435
+     - 0.28776551326214284
    * - clock_slew_ps
      - 66.27
    * - wire_length_um
-     - 3700098.95
+     - 3701500.305
    * - vias
-     - 455680
+     - 455685
    * - router_violations
      - 0
    * - power_mw
-     - 96.2937718944377
+     - 96.2938577420173
    * - ir_drop_pct
-     - 0.17099999999999524
+     - 0.1710833333333217
    * - ir_drop_mv
-     - 2.0519999999999428
+     - 2.0529999999998605
 
 .. list-table::
    :header-rows: 1

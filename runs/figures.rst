@@ -1,7 +1,7 @@
 Sign-off figures
 ================
 
-Written by flow/figures.py from the sign-off report and the own checks of commit 3de8b70.
+Written by flow/figures.py from the sign-off report and the own checks of commit 438f289.
 Verdict: OPEN.
 
 .. list-table::

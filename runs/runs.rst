@@ -335,3 +335,33 @@ without fill, over the core.
      - clean
      - 67,211
      - 997,726
+   * - :doc:`signoff-10`
+     - 438f289
+     - revision A, routed, whole sign-off, from an empty build
+     - +0.032 (extracted)
+     - 0.00
+     - +0.035 (extracted)
+     - none
+     - clean
+     - 66,951
+     - 994,197
+   * - :doc:`signoff-10`
+     - 76d1233
+     - revision B, routed, whole sign-off
+     - +0.032 (extracted)
+     - 0.00 (ECO stage)
+     - +0.035 (extracted)
+     - not read
+     - clean
+     - 67,228
+     - 997,849
+   * - :doc:`signoff-10`
+     - 76d1233
+     - revision C, metal only, whole sign-off
+     - +0.031 (extracted)
+     - 0.00 (ECO stage)
+     - +0.035 (extracted)
+     - not read
+     - clean
+     - 67,228
+     - 997,849

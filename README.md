@@ -12,7 +12,7 @@ the review findings are in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout: the FIR band on the west, six macro rows in two columns, the spine between them](doc/routed.png)
 
-The picture is revision A's routed design with its 98 spare islands (run signoff-09),
+The picture is revision A's routed design with its 98 spare islands (run signoff-10),
 drawn by `make picture-routed` with Metal2 to Metal5 and the TopMetal1
 straps. The placed picture is [doc/placed.png](doc/placed.png) from the
 first pass.
@@ -31,28 +31,26 @@ commits, so the commit and the run are what name a release.
 ## Status
 
 Release 1.3, spare cells and a metal-only revision C, is **not reached**.
-Rumilly-EQ is **not signed off**. Revision A ends in SIGNOFF OPEN, with the
-mutants as its only open item, which stands in signoff/pending. The RTL
-carries four mends: a solve's taps wait until the previous set has been
-swapped into the FIR, TAP[i] reads the FIR's active set, a known run in
+Rumilly-EQ is **not signed off**. All three revisions end in SIGNOFF OPEN,
+with the mutants as their only open item, which stands in signoff/pending.
+The RTL carries four mends: a solve's taps wait until the previous set has
+been swapped into the FIR, TAP[i] reads the FIR's active set, a known run in
 progress when adaptation is enabled opens its window, and EPOCH_LEN clamps
 its field [10:0] alone. The bench has a test for each, which fails on the
-RTL before the mend. With them revision A was laid out again with 98 spare
-islands, revision B made again on it and revision C's metal stage run on
-that, in run signoff-09 (runs/signoff-09.rst):
+RTL before the mend. Revision A with the mends and 98 spare islands,
+revision B's ECO on it and revision C's metal stage on that were built from
+an empty build folder and judged in run signoff-10 (runs/signoff-10.rst):
 
 | Level | Revision | Verdict | What is open |
 |---|---|---|---|
 | rumilly_eq | A, with 98 islands of spares | SIGNOFF OPEN | mutants (pending) |
-| rumilly_eq_eco | B, the overflow ECO | SIGNOFF FAIL | setup -0.067 ns on the APB write decode, mutants (pending) |
-| rumilly_eq_metal | C, the discard in metal alone | SIGNOFF FAIL | revision B's setup miss, mutants (pending) |
+| rumilly_eq_eco | B, the overflow ECO | SIGNOFF OPEN | mutants (pending) |
+| rumilly_eq_metal | C, the discard in metal alone | SIGNOFF OPEN | mutants (pending) |
 
-The figures below come from run signoff-09, flow variant `base`, eight
-threads for the layouts. Revision A's layout was built and judged at commit
-3de8b70. Revision B's ECO ran at 3de8b70 and revision C's metal stage at
-85ea5da, and both were judged at ca4306d. The run record lists every make.
-After the run, c5a675b raised the ECO's isolation limit for revision B's
-miss, and that change has not been run.
+The figures below come from run signoff-10, flow variant `base`, eight
+threads for the layouts. Revision A was built and judged on the inputs of
+commit 438f289, and revisions B and C were built and judged at 76d1233,
+which changes only the ECO script. The run record lists every make.
 
 Besides the four mends, seven RTL changes followed RTL freeze (commit
 19f991b), each with a global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
@@ -70,99 +68,90 @@ The core holds 1.005 mm2 of SRAM. Cells and macros fill 58.6% of it in
 revision A, which has 66,951 placed cells (53,455 logic cells among them)
 with 994,197 um2 of standard cells without fill.
 
-Revision A:
+Revision A is the same layout as in run signoff-09, with the same figures:
 
-| Target | Limit | signoff-09 | signoff-08 | Where from |
-|---|---|---|---|---|
-| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.032 ns | +0.026 ns | signoff slack |
-| setup, typical and fast corners | as above | +2.78 ns, +3.35 ns | +2.79 ns, +3.41 ns | signoff slack |
-| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.035 ns at the fast corner | +0.023 ns | signoff slack |
-| shift mode setup | 40 ns | met, +20.5 ns at the slow corner | +20.6 ns | signoff slack |
-| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.103 ns on extracted parasitics | 1.075 ns | clock report |
-| slew, capacitance, fanout | Liberty and SDC limits | met | missed on one SRAM address pin | signoff electrical |
-| parasitics of every loaded net | complete | complete | complete | signoff parasitics |
-| global-route overflow | none | none, setup +0.031 ns at the gate | none | route gate report |
-| DRC, LVS, routing, antenna | clean | clean | clean | signoff drc, lvs, routing, antenna |
-| static IR drop | at most 3% per rail | 0.17% | 0.16% | signoff ir |
-| power on the workload | at 137.5 MHz | 96.2 mW (clock 28.7, SRAMs 9.2) | 95.5 mW | signoff power |
-| throughput, FIR latency | 68.75 Msym/s, 10 cycles | 68.776 Msym/s, 6 cycles | same | bench run test=workload |
-| coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | same | signoff coverage |
-| mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | 24 of 30 | signoff mutants |
-| gate-level simulation, equivalence, crossings, structure | proved or passing | pass | pass | signoff gatesim, equiv, rtl, crossings, structure |
-| spare islands | every 30 um square of logic within 150 um, the tap loop, adders and APB registers within 100 um | met, 98 islands | missed, 70 islands | plan check |
-| nets beside each free spare flop | clock, scan enable and core reset at most 7 loads | met, 196 free flops in 98 islands | met | ECO slot report |
-| reset and scan on the final netlist | every output known, every chain shifts | pass, chains of 829 (0 to 5), 825 and 123 | pass | own netlist simulations |
-| strict antenna deck | ratio 220 at most | pass, 32 items between 200 and 200.5 | 8 items up to 220 | own antenna check |
-| size | about 32,000 cells | 66,951 placed (53,455 logic) | 66,399 | signoff size and placement |
+| Target | Limit | signoff-10 | Where from |
+|---|---|---|---|
+| clk_core setup, slow corner, func | 7.27 ns, 0.22 ns uncertainty, 5% derate | met, +0.032 ns | signoff slack |
+| setup, typical and fast corners | as above | +2.78 ns, +3.35 ns | signoff slack |
+| hold, every corner and mode | 0.05 ns uncertainty on clk_core, 0.6 ns on pclk | met, +0.035 ns at the fast corner | signoff slack |
+| shift mode setup | 40 ns | met, +20.5 ns at the slow corner | signoff slack |
+| SRAM clock pins ahead of registers | 0.6 to 1.4 ns (plan) | 1.103 ns on extracted parasitics | clock report |
+| slew, capacitance, fanout | Liberty and SDC limits | met | signoff electrical |
+| parasitics of every loaded net | complete | complete | signoff parasitics |
+| global-route overflow | none | none, setup +0.031 ns at the gate | route gate report |
+| DRC, LVS, routing, antenna | clean | clean | signoff drc, lvs, routing, antenna |
+| static IR drop | at most 3% per rail | 0.17% | signoff ir |
+| power on the workload | at 137.5 MHz | 96.2 mW (clock 28.7, SRAMs 9.2) | signoff power |
+| throughput, FIR latency | 68.75 Msym/s, 10 cycles | 68.776 Msym/s, 6 cycles | bench run test=workload |
+| coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | signoff coverage |
+| mutants | 85% of all, 70% in control | 24 of 30 (80%), control 100% | signoff mutants |
+| gate-level simulation, equivalence, crossings, structure | proved or passing | pass | signoff gatesim, equiv, rtl, crossings, structure |
+| spare islands | every 30 um square of logic within 150 um, the tap loop, adders and APB registers within 100 um | met, 98 islands | plan check |
+| nets beside each free spare flop | clock, scan enable and core reset at most 7 loads | met, 196 free flops in 98 islands | ECO slot report |
+| reset and scan on the final netlist | every output known, every chain shifts | pass, chains of 829 (0 to 5), 825 and 123 | own netlist simulations |
+| strict antenna deck | ratio 220 at most | pass, 32 items between 200 and 200.5 | own antenna check |
+| size | about 32,000 cells | 66,951 placed (53,455 logic) | signoff size and placement |
 
 Revision B:
 
-| Target | Limit | signoff-09 | signoff-08 | Where from |
+| Target | Limit | signoff-10 | signoff-09 | Where from |
 |---|---|---|---|---|
-| clk_core and pclk setup, slow corner | as revision A | **missed, -0.067 ns**, paddr[10] to u_apb_regs.lambda_value[7], 7 endpoints | -0.009 ns | signoff slack |
-| hold | as revision A | met, +0.035 ns | +0.016 ns | signoff slack |
-| slew and capacitance | Liberty and SDC limits | met | missed on five reset pins and one buffer | signoff electrical |
+| clk_core and pclk setup, slow corner | as revision A | met, +0.032 ns, revision A's butterfly path | **missed, -0.067 ns**, paddr[10] to u_apb_regs.lambda_value[7] | signoff slack |
+| hold | as revision A | met, +0.035 ns | +0.035 ns | signoff slack |
+| slew and capacitance | Liberty and SDC limits | met | met | signoff electrical |
 | equivalence, frozen ports, pins, pin order, outline | proved, unchanged | pass | pass | signoff equiv, frozen |
 | frozen clock tree and placement | unchanged but the ECO's six new clock sinks and the 120 cells its patch removes | pass | pass | signoff frozen |
-| cells added or moved by the ECO | at most 400 | 375 by the command's count, 380 by the ECO's | 374, 379 | signoff frozen and goals |
+| cells added or moved by the ECO | at most 400 | 392 by the command's count, 397 by the ECO's | 375, 380 | signoff goals, ECO record |
 | parasitics, LVS, DRC, routing, IR | complete, clean | pass, IR 0.17%, 96.3 mW | pass | signoff |
 | mutants | as revision A | 24 of 30 | 24 of 30 | signoff mutants |
 
 Revision C:
 
-| Target | Limit | signoff-09 | Where from |
-|---|---|---|---|
-| setup, slow corner | as revision A | **missed, -0.067 ns**, revision B's path | signoff slack |
-| hold | as revision A | met, +0.035 ns | signoff slack |
-| slew and capacitance | Liberty and SDC limits | met | signoff electrical |
-| base layers unchanged from revision B | no cell added, removed, moved or resized | pass | signoff frozen |
-| equivalence with the patched RTL | proved | pass | signoff equiv |
-| antenna, DRC, LVS, routing | clean | pass, IR 0.17%, 96.3 mW | signoff |
-| mutants | as revision A | 24 of 30 | signoff mutants |
+| Target | Limit | signoff-10 | signoff-09 | Where from |
+|---|---|---|---|---|
+| setup, slow corner | as revision A | met, +0.031 ns, revision A's butterfly path | **missed, -0.067 ns**, revision B's path | signoff slack |
+| hold | as revision A | met, +0.035 ns | +0.035 ns | signoff slack |
+| slew and capacitance | Liberty and SDC limits | met | met | signoff electrical |
+| base layers unchanged from revision B | no cell added, removed, moved or resized | pass | pass | signoff frozen |
+| equivalence with the patched RTL | proved | pass | pass | signoff equiv |
+| antenna, DRC, LVS, routing | clean | pass, IR 0.17%, 96.3 mW | pass | signoff |
+| mutants | as revision A | 23 of 30 (76.7%), control 100% | 24 of 30 | signoff mutants |
 
-Revision B's and revision C's own checks in run signoff-09: the clock
+Revision B's and revision C's own checks in run signoff-10: the clock
 report, the ECO slot report (every net beside a free spare flop at most 7
 loads), the utilization rules, the reset simulation and the scan-shift
 simulation pass on both. Revision B's chains shift 832, 829, 829, 829, 829,
 830, 826 and 124 flops, and revision C's the same with 831 on chain 3.
-The strict antenna deck passes on both, with 32 items between 200 and 200.5 and none over 220, as on revision A.
+The strict antenna deck passes on both, with 32 items between 200 and 220
+and none over, as on revision A.
 
 Closed in this pass:
-- Revision A's SRAM address slew: the routed repair puts a buffer just
-  outside the macro in front of each macro input that the extraction shows
-  over its limit. The spare islands: 98, every square of logic within reach.
-- The routed repair no longer runs repair_design after its first round,
-  whose fanout splits on nets that antenna diodes had filled had cost up to
-  0.5 ns after extraction. Slow single-size drivers on failing paths and
-  overloaded nets get buffers of their own instead. Revision A meets setup
-  and hold.
-- Revision B's reset nets: each new flop takes the reset net nearest it that
-  keeps a slot, and reset pins are not isolated. Slew and load on the reset
-  pins are met. The saturation flag's late gates stay beside each lane's bit
-  31, which takes their path off the critical list. The new flops keep the
-  slots of the scan-enable nets beside the spare flops.
-- Revision C's metal stage completes, with delivery hops of 150 um and no
-  net over the antenna ratio.
-- Hand-off views of all three revisions were built from run signoff-09's
+- Revision B's setup on the APB write decode: the ECO puts the new loads of
+  every net with under 1 ns of setup slack before the patch behind a buffer
+  beside its driver (20 nets in this run), and keeps the new flops' clock
+  and reset pins on their nets. Revision B meets setup and hold with 392
+  cells added or moved, and revision C, built on it, meets them too.
+- Revision A was rebuilt from an empty build folder on another machine and
+  came out the same as in run signoff-09, with every figure of its sign-off
+  report and the same routed picture.
+- Hand-off views of all three revisions were built from run signoff-10's
   layouts and passed their own check.
 
 Open:
-- Revision B, and revision C built on it: setup -0.067 ns at the slow
-  corner on the APB write decode, paddr[10] to u_apb_regs.lambda_value[7]
-  (7 endpoints). Two of the ECO's decode copies load a nor2_1 whose net was
-  not isolated, since it had at least the ECO's 0.5 ns limit before the
-  patch. c5a675b raises the limit to 1 ns after the run. It has not been
-  run, so revision B's ECO and revision C's metal stage need to run again,
-  and both levels need sign-off again.
-- Revision C: one delivery still has a hop of about 400 um, where the free
-  spare buffer nearest the aim point lay in the destination's island. Its
-  net meets the antenna rule in this run.
-- Revision C's new discard window, from a waiting solve's start to its first
-  target, has no test at the ports. OVERFLOW cannot rise while a swap waits
-  for a stopped stream, so no port-level input reaches the case, and the
-  bench rules refuse a forced internal state.
-- Mutants: 24 of 30 on every level, with the three attempts of
-  runs/mutants-01 to -03.
+- Mutants: 24 of 30 on revisions A and B, with the three attempts of
+  runs/mutants-01 to -03. Revision C has 23 of 30. Its added survivor removes
+  the discard flop's capture of OVERFLOW between a solve's start and its
+  first target (the next item).
+- Revision C's new discard window, from a solve's start to its first target,
+  has no test at the ports. OVERFLOW cannot rise while a swap waits for a
+  stopped stream, the bench's saturated epochs raise the flag before their
+  solve starts, and the bench rules refuse a forced internal state.
+- Revision C: one delivery, discard_swap, still has a hop of 426 um, where
+  the free spare buffer nearest the aim point lies in the destination's
+  island. Its net meets the antenna rule.
+- Revision B's ECO adds or moves 392 cells by the sign-off command's count,
+  8 under its goal of 400, after the 20 isolation buffers.
 - Revision B's exact repeat on another machine: the cause is not found
   (runs/eco-04).
 - Size: 66,951 cells against the requirement's "about 32,000"; the locked
