@@ -50,7 +50,9 @@ an empty build folder and judged in run signoff-10 (runs/signoff-10.rst):
 The figures below come from run signoff-10, flow variant `base`, eight
 threads for the layouts. Revision A was built and judged on the inputs of
 commit 438f289, and revisions B and C were built and judged at 76d1233,
-which changes only the ECO script. The run record lists every make.
+which changes only the ECO script. The commits after it change documents
+and the text of a pending row, and no input of a stage. The run record lists
+every make.
 
 Besides the four mends, seven RTL changes followed RTL freeze (commit
 19f991b), each with a global-route report as its reason (doc/design_review.rst, FP5, FP6, FP9,
