@@ -114,9 +114,10 @@ is in reset. The status registers, counters and taps are core-backed. They are
 fetched from clk_core over a handshake with two synchronizers each way, so
 they answer after 5 to 9 wait states at the rated clocks. In simulation, where
 no synchronizer resolves late, the figure is 5, or 6 when the access follows
-another core-backed transfer at once and pclk runs above 46 MHz. The core
-holds a written configuration value within 11 pclk cycles after the write
-completes, also when the write lands while the core is pulling a copy.
+another core-backed transfer at once and a pclk period is shorter than three
+clk_core periods (pclk above 45.8 MHz). The core holds a written configuration
+value within 11 pclk cycles after the write completes, also when the write
+lands while the core is pulling a copy.
 
 .. list-table::
    :header-rows: 1
